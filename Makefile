@@ -83,7 +83,7 @@ $(FLOW_DIR)/05_place.odb: $(FLOW_DIR)/05_place.stamp
 
 # TIMING AT PLACEMENT
 $(FLOW_DIR)/05_timing.stamp: FORCE | $(FLOW_DIR)/05_place.odb
-	$(call stamp,flow/report_timing.tcl $(FLOW_DIR)/05_place.odb $(FUNC_SDC) $(KIT) flow/rc.tcl,$(REPORT_PATHS))
+	$(call stamp,flow/report_timing.tcl flow/group_slack.tcl $(FLOW_DIR)/05_place.odb $(FUNC_SDC) $(KIT) flow/rc.tcl,$(REPORT_PATHS))
 
 $(FLOW_DIR)/reports/05_place_timing.rpt: $(FLOW_DIR)/05_timing.stamp
 	$(call run,report_timing,05_timing)

@@ -40,9 +40,11 @@ CLOCK_WIRE_RES = 1.02E-03
 CLOCK_WIRE_CAP = 1.55E-04
 CLOCK_WIRE_CAP_SLOW = 1.12
 CLOCK_WIRE_CAP_FAST = 0.88
-# Latest register of the readout tree in shift mode at slow, 0.1 ns under the
-# insertion limit
-SHIFT_CEILING = 2.6
+# Latest register of the readout tree in shift mode at slow, on the tree
+# stage's estimate, at the insertion limit: on release 1.0 that estimate put
+# the lane registers 0.149 ns later than sign-off's extraction (2.581 against
+# 2.432 ns), as the lane trunk couples less than the clock wire estimate
+SHIFT_CEILING = 2.7
 
 export FAST_LIBS CTS_INPUT SKEW_SCHEDULE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_TRUNK_BUFFER CTS_PAIR_BUFFER TRUNK_SPACING TRUNK_JOG PORT_BUFFER CLOCK_PIN_SLEW SKEW_CELLS
@@ -54,7 +56,7 @@ export CLOCK_WIRE_RES CLOCK_WIRE_CAP CLOCK_WIRE_CAP_SLOW CLOCK_WIRE_CAP_FAST SHI
 cts: $(FLOW_DIR)/07_cts.odb
 
 $(FLOW_DIR)/07_cts.stamp: FORCE | $(CTS_INPUT)
-	$(call stamp,flow/cts.tcl flow/skew_schedule.tcl $(SKEW_SCHEDULE) $(CTS_INPUT) $(FUNC_SDC) $(KIT) $(FAST_LIBS) flow/rc.tcl,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_TRUNK_BUFFER) $(CTS_PAIR_BUFFER) $(TRUNK_SPACING) $(TRUNK_JOG) $(PORT_BUFFER) $(CLOCK_PIN_SLEW) $(SKEW_CELLS) $(SKEW_TOLERANCE) $(BASE_CEILING) $(BASE_SKEW_WINDOW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE) $(CLOCK_WIRE_RES) $(CLOCK_WIRE_CAP) $(CLOCK_WIRE_CAP_SLOW) $(CLOCK_WIRE_CAP_FAST) $(SHIFT_CEILING))
+	$(call stamp,flow/cts.tcl flow/clock_arrival.tcl flow/skew_schedule.tcl $(SKEW_SCHEDULE) $(CTS_INPUT) $(FUNC_SDC) $(KIT) $(FAST_LIBS) flow/rc.tcl,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_TRUNK_BUFFER) $(CTS_PAIR_BUFFER) $(TRUNK_SPACING) $(TRUNK_JOG) $(PORT_BUFFER) $(CLOCK_PIN_SLEW) $(SKEW_CELLS) $(SKEW_TOLERANCE) $(BASE_CEILING) $(BASE_SKEW_WINDOW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE) $(CLOCK_WIRE_RES) $(CLOCK_WIRE_CAP) $(CLOCK_WIRE_CAP_SLOW) $(CLOCK_WIRE_CAP_FAST) $(SHIFT_CEILING))
 
 $(FLOW_DIR)/07_cts.odb: $(FLOW_DIR)/07_cts.stamp
 	$(call run,cts,07_cts)
@@ -85,7 +87,7 @@ check-hold-buffers:
 	@mkdir -p $(LOGS); CHECK_DB=$(CLOCK_CHECK_DB) $(OPENROAD) scripts/check_hold_buffers.tcl 2>&1 | tee $(LOGS)/check_hold_buffers.log
 
 # TIMING AFTER THE TREE
-$(FLOW_DIR)/reports/07_cts_timing_slow.rpt $(FLOW_DIR)/reports/07_cts_timing_fast.rpt: $(FLOW_DIR)/07_cts.odb flow/cts_timing.tcl
+$(FLOW_DIR)/reports/07_cts_timing_slow.rpt $(FLOW_DIR)/reports/07_cts_timing_fast.rpt: $(FLOW_DIR)/07_cts.odb flow/cts_timing.tcl flow/group_slack.tcl
 	@for corner in slow fast; do CORNER=$$corner $(OPENROAD) flow/cts_timing.tcl > $(LOGS)/07_cts_timing_$$corner.log 2>&1 \
 	  || { tail -5 $(LOGS)/07_cts_timing_$$corner.log; exit 1; }; done
 

@@ -61,6 +61,20 @@ proc insert_chain {name masters points loads} {
   return $inst
 }
 
+# A twin of a clock buffer, fed from the buffer's input, takes the loads
+proc add_twin {name master point leaf loads} {
+  set inst [add_cell $name $master $point]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect [[$leaf findITerm A] getNet]
+  [$inst findITerm X] connect $net
+  foreach term $loads {
+    $term disconnect
+    $term connect $net
+  }
+  return $inst
+}
+
 proc input_terms {net} {
   return [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
 }
@@ -144,6 +158,24 @@ proc free_point {x y} {
   return 0
 }
 
+# Loads in groups, each load within the cluster diameter of its group's centre
+proc neighbour_groups {terms} {
+  set groups {}
+  foreach term $terms {
+    lassign [term_point $term] x y
+    set index [lsearch -exact [lmap group $groups {
+      lassign [centre $group] group_x group_y
+      expr {abs($x - $group_x) + abs($y - $group_y) <= $::env(CTS_CLUSTER_DIAMETER)}
+    }] 1]
+    if {$index < 0} {
+      lappend groups [list $term]
+    } else {
+      lset groups $index [concat [lindex $groups $index] [list $term]]
+    }
+  }
+  return $groups
+}
+
 # Points every step um along a path through the given corners, ending on the last
 proc along {corners step} {
   set points {}
@@ -191,35 +223,7 @@ proc trunk {name mux master corners loads} {
   return [[$last findITerm X] getNet]
 }
 
-# Clock arrival at a pin or port at one corner, midway between early and late, in ns
-proc arrival {name corner {clock *}} {
-  sta::find_timing
-  set pin [sta::find_pin $name]
-  set times {}
-  foreach side {min max} {
-    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      set tag [$path tag]
-      if {[lindex $tag 1] eq $corner && [string match $clock [lindex $tag 3]] && [string match "*(clock prop)*" $tag]} {
-        lappend times [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  if {![llength $times]} {
-    error "no clock arrives at $name at $corner"
-  }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 * 1e9}]
-}
-
-proc mean_arrival {names corner} {
-  set total 0.0
-  foreach name $names {
-    set total [expr {$total + [arrival $name $corner]}]
-  }
-  return [expr {$total / [llength $names]}]
-}
+source flow/clock_arrival.tcl
 
 # CLOCK ROOTS
 # The muxes stay beside their pins; the tree builder would move them to the
@@ -536,21 +540,8 @@ foreach net [lindex [clock_network {line_clock_mux.mux readout_clock_mux.mux apb
   # Each group of neighbours gets its own twin: one twin for leaf buffers
   # under the macros and a register in the channel between them drove a
   # 1,000 um wire with 216 ps of slew at typical.
-  set groups {}
-  foreach term $far {
-    lassign [term_point $term] load_x load_y
-    set index [lsearch -exact [lmap group $groups {
-      lassign [centre $group] group_x group_y
-      expr {abs($load_x - $group_x) + abs($load_y - $group_y) <= $::env(CTS_CLUSTER_DIAMETER)}
-    }] 1]
-    if {$index < 0} {
-      lappend groups [list $term]
-    } else {
-      lset groups $index [concat [lindex $groups $index] [list $term]]
-    }
-  }
   set leaf [$driver getInst]
-  foreach group $groups {
+  foreach group [neighbour_groups $far] {
     # On the nearest of the loads where their centre falls on a macro
     set point [centre $group]
     if {![free_point {*}$point]} {
@@ -560,15 +551,7 @@ foreach net [lindex [clock_network {line_clock_mux.mux readout_clock_mux.mux apb
         list [expr {abs($load_x - $centre_x) + abs($load_y - $centre_y)}] [list $load_x $load_y]
       }]] 0 1]
     }
-    set buffer [add_cell clock_macro_split_$behind [[$leaf getMaster] getName] $point]
-    set branch [odb::dbNet_create $block clock_macro_split_${behind}_net]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-    [$buffer findITerm X] connect $branch
-    foreach term $group {
-      $term disconnect
-      $term connect $branch
-    }
+    add_twin clock_macro_split_$behind [[$leaf getMaster] getName] $point $leaf $group
     incr behind
   }
 }
@@ -599,32 +582,10 @@ foreach name [expr {[info exists slow_nets] ? [dict keys $slow_nets] : {}}] {
   set far [lmap item [lrange $loads [expr {[llength $loads] / 2}] end] { lindex $item 1 }]
   # Far loads can lie far apart too, so each group of neighbours gets its own
   # buffer: one buffer at the centre of two distant loads drove 0.27 pF.
-  set groups {}
-  foreach term $far {
-    lassign [term_point $term] x y
-    set index [lsearch -exact [lmap group $groups {
-      lassign [centre [lindex $group 0]] group_x group_y
-      expr {abs($x - $group_x) + abs($y - $group_y) <= $::env(CTS_CLUSTER_DIAMETER)}
-    }] 1]
-    if {$index < 0} {
-      lappend groups [list [list $term]]
-    } else {
-      lset groups $index 0 [concat [lindex $groups $index 0] [list $term]]
-    }
-  }
   set leaf [[driver_term $net] getInst]
-  foreach group $groups {
-    set terms [lindex $group 0]
+  foreach terms [neighbour_groups $far] {
     if {[string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
-      set buffer [add_cell clock_pin_split_$split $::env(CTS_PAIR_BUFFER) [centre $terms]]
-      set branch [odb::dbNet_create $block clock_pin_split_${split}_net]
-      $branch setSigType CLOCK
-      [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-      [$buffer findITerm X] connect $branch
-      foreach term $terms {
-        $term disconnect
-        $term connect $branch
-      }
+      add_twin clock_pin_split_$split $::env(CTS_PAIR_BUFFER) [centre $terms] $leaf $terms
     } else {
       insert_chain clock_pin_split_$split $::env(CTS_PAIR_BUFFER) [list [centre $terms]] $terms
     }
@@ -657,19 +618,10 @@ foreach net [lindex [clock_network {line_clock_mux.mux readout_clock_mux.mux apb
   }]
   set loads [lmap item [lsort -real -index 0 $angles] { lindex $item 1 }]
   set size [expr {([llength $loads] + $groups - 1) / $groups}]
-  lassign [$leaf getLocation] x y
+  set point [lmap value [$leaf getLocation] { expr {double($value) / [$block getDbUnitsPerMicron]} }]
   for {set group 1} {$group < $groups} {incr group} {
-    set twin [odb::dbInst_create $block [$leaf getMaster] clock_fanout_$twins]
-    $twin setLocation $x $y
-    $twin setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block clock_fanout_${twins}_net]
-    $branch setSigType CLOCK
-    [$twin findITerm A] connect [[$leaf findITerm A] getNet]
-    [$twin findITerm X] connect $branch
-    foreach term [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
-      $term disconnect
-      $term connect $branch
-    }
+    add_twin clock_fanout_$twins [[$leaf getMaster] getName] $point $leaf \
+      [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
     incr twins
   }
 }

@@ -14,23 +14,7 @@ read_sdc $::env(FUNC_SDC)
 source flow/rc.tcl
 estimate_parasitics -placement
 
-proc group_slack {group side} {
-  set worst ""
-  set total 0.0
-  set count 0
-  foreach path [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1000000 \
-                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-    if {$slack < 0} {
-      set total [expr {$total + $slack}]
-      incr count
-    }
-  }
-  return [list $worst $total $count]
-}
+source flow/group_slack.tcl
 
 set handle [open $reports/07_cts_timing_$corner.rpt w]
 puts $handle "$corner corner, placement parasitics, propagated clocks, 5% OCV, func mode"

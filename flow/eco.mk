@@ -24,7 +24,7 @@ eco: $(FLOW_DIR)/09_eco.odb
 # shift mode and the incremental route, then one report a mode and corner
 # before and after
 $(FLOW_DIR)/09_eco.stamp: FORCE | $(FLOW_DIR)/09_route.odb
-	$(call stamp,flow/eco.tcl flow/skew_schedule.tcl $(SKEW_SCHEDULE) $(FLOW_DIR)/09_route.odb constraints/func.sdc constraints/shift.sdc $(KIT) $(FAST_LIBS) $(RCX_RULES) $(PLATFORM_DIR)/setRC.tcl,$(ECO_CAP_SCALE_slow) $(ECO_CAP_SCALE_fast) $(ECO_READ_ROOT) $(ECO_DELAY_MASTERS) $(ECO_PAIR_MASTERS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_CELL) $(ECO_BUFFER) $(SKEW_CELLS) $(SKEW_TOLERANCE) $(ROUTE_THREADS) $(ROUTE_ANTENNA_ROUNDS) $(ANTENNA_DIODE) $(GRT_LAYER_ADJUSTMENTS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE))
+	$(call stamp,flow/eco.tcl flow/clock_arrival.tcl flow/skew_schedule.tcl $(SKEW_SCHEDULE) $(FLOW_DIR)/09_route.odb constraints/func.sdc constraints/shift.sdc $(KIT) $(FAST_LIBS) $(RCX_RULES) $(PLATFORM_DIR)/setRC.tcl,$(ECO_CAP_SCALE_slow) $(ECO_CAP_SCALE_fast) $(ECO_READ_ROOT) $(ECO_DELAY_MASTERS) $(ECO_PAIR_MASTERS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_CELL) $(ECO_BUFFER) $(SKEW_CELLS) $(SKEW_TOLERANCE) $(ROUTE_THREADS) $(ROUTE_ANTENNA_ROUNDS) $(ANTENNA_DIODE) $(GRT_LAYER_ADJUSTMENTS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE))
 
 define eco_step
 	@echo "eco $(1) $(2) $(3)"; start=$$(date +%s); \

@@ -88,6 +88,19 @@ if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $usage 
   error "global route left overflow, see $reports/08_grt_usage.rpt"
 }
 
+# REPAIR ON THE FINAL ROUTES
+# The func session judged each net on its own global route, and this route
+# takes some nets a longer way round the macros: on release 1.0 a buf_1
+# net by bank 0 went from 734 to 1,656 um and reached 302.6 fF against 300
+# at sign-off. Slew and capacitance are therefore repaired again on these
+# routes; the nets that the repair changes are routed again in the same
+# session, and those that legalization moves after it.
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/08_grt_repair_congestion.rpt
+
 # ANTENNAS
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 10
 check_placement

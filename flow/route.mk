@@ -32,7 +32,7 @@ gds: $(FLOW_DIR)/final.gds
 # GLOBAL ROUTE AND ANTENNAS
 # One session a mode, then the timing on global routes in each mode at each corner
 $(FLOW_DIR)/08_grt.stamp: FORCE | $(FLOW_DIR)/07_cts.odb
-	$(call stamp,flow/grt.tcl flow/rc.tcl flow/report_timing.tcl $(FLOW_DIR)/07_cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(KIT) $(FAST_LIBS),$(GRT_LAYER_ADJUSTMENTS) $(GRT_SLEW_MARGIN) $(GRT_CAP_MARGIN) $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(ANTENNA_DIODE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(REPORT_PATHS) $(DONT_USE))
+	$(call stamp,flow/grt.tcl flow/rc.tcl flow/report_timing.tcl flow/group_slack.tcl $(FLOW_DIR)/07_cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(KIT) $(FAST_LIBS),$(GRT_LAYER_ADJUSTMENTS) $(GRT_SLEW_MARGIN) $(GRT_CAP_MARGIN) $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(ANTENNA_DIODE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(REPORT_PATHS) $(DONT_USE))
 
 $(FLOW_DIR)/08_grt.odb: $(FLOW_DIR)/08_grt.stamp
 	@echo "grt"; start=$$(date +%s); \
