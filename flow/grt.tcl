@@ -55,14 +55,17 @@ if {$mode eq "func"} {
 # them in the forwarded clock's latency (-0.9 ns at lane_d[0], which stops
 # the repair everywhere). Their hold check is dropped in this session only
 # and judged one corner a session in the reports after the stage.
-set lane_cells [get_cells port_buffer_lane_*]
-set lane_nets [get_nets -of_objects [get_pins -of_objects $lane_cells]]
-set_dont_touch $lane_nets
-set_dont_touch $lane_cells
 set_false_path -hold -to [get_ports lane_d*]
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
-unset_dont_touch $lane_nets
-unset_dont_touch $lane_cells
+proc repair_hold {} {
+  set lane_cells [get_cells port_buffer_lane_*]
+  set lane_nets [get_nets -of_objects [get_pins -of_objects $lane_cells]]
+  set_dont_touch $lane_nets
+  set_dont_touch $lane_cells
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+  unset_dont_touch $lane_nets
+  unset_dont_touch $lane_cells
+}
+repair_hold
 detailed_placement
 
 if {$mode eq "func"} {
@@ -100,6 +103,15 @@ repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MA
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/08_grt_repair_congestion.rpt
+
+# Hold is repaired once more on the final routes: with the repair above and
+# hold judged only on the first route, a scan path into bank 1's capture
+# register read -0.008 ns at fast in the stage's report.
+estimate_parasitics -global_routing
+repair_hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/08_grt_hold_congestion.rpt
 
 # ANTENNAS
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 10
