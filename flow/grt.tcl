@@ -116,7 +116,33 @@ global_route -end_incremental -congestion_report_file $reports/08_grt_hold_conge
 # ANTENNAS
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 10
 check_placement
+
+# REPAIR AFTER THE ANTENNA ROUTES
+# Antenna repair routes each net that gets a diode again. On 449483f it took
+# a buf_1 net by bank 0, like release 1.0's, from 814 to 1,339 um round the
+# macros, and the pin reached 317 fF at sign-off. Slew and capacitance are repaired
+# again on the routes that the detailed router follows, then antennas on the
+# nets that this repair changed.
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/08_grt_antenna_repair_congestion.rpt
+repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 10
+check_placement
 check_antennas -report_file $reports/08_grt_antenna.rpt
+
+# LIMITS ON THE FINAL ROUTES
+# A pin over its capacitance or slew limit on these routes stops the stage.
+estimate_parasitics -global_routing
+set over_capacitance [sta::max_capacitance_violation_count]
+set over_slew [sta::max_slew_violation_count]
+puts "pins over their limits on the final routes: $over_capacitance capacitance, $over_slew slew"
+if {$over_capacitance > 0 || $over_slew > 0} {
+  report_check_types -max_capacitance -max_slew -violators
+  write_db $out/08_grt_over_limits.odb
+  error "pins over their capacitance or slew limits on the final global routes"
+}
 
 # ROUTES AND PARASITICS FOR COMPARISON WITH EXTRACTION
 estimate_parasitics -global_routing

@@ -206,3 +206,50 @@ The readout balance at fast passes here with 0.017 ns to spare and failed
 on trial 3 by 0.017 ns, so it stays close to its limit for the reason given
 above.
 
+
+Release 1.0 and two further attempts
+------------------------------------
+
+Release 1.0 (``runs/release_1_0.rst``) failed the readout balance at both
+corners with one sg13g2_dlygate4sd1_1 on the readout leg::
+
+   FAIL shift slow readout  mean 0.389 ns from the line domain's, at most 0.32
+   FAIL shift fast readout  mean 0.178 ns from the line domain's, at most 0.12
+
+The leg was capped by ``SHIFT_CEILING`` = 2.6 ns on the tree stage's
+estimate of the latest readout register, the lane registers. On sign-off's
+extraction those registers were at 2.432 ns against 2.581 ns estimated: the
+lane trunk's long nets couple less than the clock wire estimate.
+
+Attempt A, ``SHIFT_CEILING`` at the limit (commit da602b2). With the ceiling
+at 2.7 ns the tree stage put a sg13g2_dlygate4sd1_1 and a sg13g2_buf_2 on
+the readout leg. The same build's own check on its sign-off parasitics
+(``build/flow`` of a clean checkout of da602b2, run with the shift part of
+``make check-clock-tree``)::
+
+   PASS shift slow scan_clk  insertion at most 2.531 ns (lanes[3].serializer.lane_d$_DFF_PN0_/CLK), limit 2.7
+   INFO shift slow line     insertion 1.967 to 2.468 ns, mean 2.231 ns over 7490 registers
+   INFO shift slow readout  insertion 1.711 to 2.531 ns, mean 1.900 ns over 338 registers
+   FAIL shift slow readout  mean 0.331 ns from the line domain's, at most 0.32
+   INFO shift fast line     insertion 0.824 to 1.055 ns, mean 0.929 ns over 7490 registers
+   INFO shift fast readout  insertion 0.713 to 1.087 ns, mean 0.780 ns over 338 registers
+   FAIL shift fast readout  mean 0.150 ns from the line domain's, at most 0.12
+
+The estimate again put the lanes 0.147 ns later than the extraction (2.678
+against 2.531 ns). The leg moves the lanes with the rest of the domain, so
+the limit on the lanes caps what any leg can do.
+
+Attempt B, a later readout base (commit 449483f). The base tree holds most
+of the domain's registers and sat at 1.387 to 1.652 ns at slow, under
+``BASE_CEILING`` = 1.70 ns, while the plan allows 1.8 ns. With the ceiling at
+1.78 ns the tree stage put a sg13g2_buf_2 at the base root, and the base
+moved to 1.523 to 1.761 ns on the estimate. The lane registers hang on
+their own trunk and do not move, so the readout leg stays as in attempt A.
+Tree-stage estimate, shift mode::
+
+   slow   shift line     2.050 to 2.507 ns, mean 2.281 ns over 7490 registers
+   slow   shift readout  1.894 to 2.678 ns, mean 2.024 ns over 338 registers
+   fast   shift line     0.874 to 1.051 ns, mean 0.962 ns over 7490 registers
+   fast   shift readout  0.780 to 1.155 ns, mean 0.831 ns over 338 registers
+
+ATTEMPT_B_RESULT
