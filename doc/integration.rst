@@ -8,10 +8,11 @@ clock, time and test it. The ports and registers are specified in the
 Gridiron-ZSE interface, and the sizes and the clock plan in the Gridiron-ZSE
 plan.
 
-The block is not signed off, and ``signoff/pending`` lists its open items.
-Every measured figure below names the run record that holds it. The figures
-of ``runs/handoff_figures.rst`` come from the release run ``release_1_0``
-(``runs/release_1_0.rst``), a clean build of commit 970fc54: its routed
+The block is signed off. Its sign-off run ends in SIGNOFF PASS with an
+empty ``signoff/pending``, and every own check passes. Every measured figure
+below names the run record that holds it. The figures of
+``runs/handoff_figures.rst`` come from the release run ``release_1_1``
+(``runs/release_1_1.rst``), the build of commit 2de4d1f: its routed
 database, its full sign-off run, its own checks and its views. They are
 replaced together when the block is rebuilt.
 
@@ -214,7 +215,7 @@ The grid is set in the POWER GRID section of ``flow/settings.mk``.
   grid over the whole of every TopMetal2 pin.
 
 The IR-drop limit is 3% per rail. Fed over its TopMetal2 pins, the block
-drops 0.077% (0.922 mV) on ``VDD`` and 0.073% (0.878 mV) on ``VSS`` at the
+drops 0.077% (0.929 mV) on ``VDD`` and 0.073% (0.876 mV) on ``VSS`` at the
 workload power below (``runs/handoff_figures.rst``). It uses about 2.6% of
 the budget, which leaves 2.92% of the supply to the chip grid, the package and
 the feed points of the straps.
@@ -229,9 +230,9 @@ Power
    * - figure
      - value
    * - total, the testbench run ``test=workload``, func mode, typical corner
-     - 57.86 mW
+     - 57.87 mW
    * - internal, switching, leakage
-     - 44.21, 13.64, 0.013 mW
+     - 44.21, 13.65, 0.013 mW
    * - clock network
      - 22.86 mW
    * - eight macros
@@ -262,27 +263,27 @@ clock pins, on the routed block with the sign-off parasitics
    * - ``clk_line``
      - the chip's clock receiver
      - 7.143 ns
-     - 1.909 to 2.435 ns
-     - 0.804 to 1.056 ns
-     - 2.178, 0.910 ns
+     - 1.925 to 2.432 ns
+     - 0.810 to 1.049 ns
+     - 2.155, 0.900 ns
    * - ``clk_ro``
      - the readout clock pad
      - 10 ns
-     - 1.391 to 1.830 ns, lane registers 2.184 ns
-     - 0.580 to 0.771 ns, lane registers 0.946 ns
-     - 1.581, 0.648 ns
+     - 1.536 to 1.877 ns, lane registers 2.192 ns
+     - 0.638 to 0.791 ns, lane registers 0.948 ns
+     - 1.701, 0.695 ns
    * - ``pclk``
      - the APB master
      - 40 ns
-     - 0.854 to 0.882 ns
-     - 0.335 to 0.350 ns
-     - 0.863, 0.340 ns
+     - 0.846 to 0.871 ns
+     - 0.332 to 0.345 ns
+     - 0.854, 0.337 ns
    * - ``scan_clk``
      - the tester, shift only
      - 40 ns
-     - at most 2.475 ns
-     - at most 1.070 ns
-     - 2.203, 0.918 ns
+     - at most 2.541 ns
+     - at most 1.090 ns
+     - 2.197, 0.914 ns
 
 The insertion ranges leave out the macro clock pins and the lane registers,
 which the skew schedule places on purpose.
@@ -294,10 +295,10 @@ The end-of-column latches sit outside the block and are clocked from
 ``clk_line`` at the block's pin. Their skew to the block's registers is the
 block's insertion delay, which the plan holds to 2.7 ns at most to any
 flip-flop or macro pin. On the routed block the latest ``clk_line``
-register is at 2.435 ns at slow and 1.056 ns at fast. The 279 top-edge
+register is at 2.432 ns at slow and 1.049 ns at fast. The 279 top-edge
 registers that meet the ``eoc_*``, ``frame_sync`` and ``row_*`` pins are
-within 0.230 ns of the clock's mean arrival at slow (limit 0.5 ns) and
-0.095 ns at fast, and the port budgets count from that mean.
+within 0.199 ns of the clock's mean arrival at slow (limit 0.5 ns) and
+0.081 ns at fast, and the port budgets count from that mean.
 
 Skew schedule as built
 ----------------------
@@ -318,51 +319,51 @@ the macro pins, or against ``lane_clk`` at its pin for the lanes
      - within 100 ps
    * - ``A_CLK``, bank 0
      - -0.90
-     - -0.873
+     - -0.875
      - -0.41
-     - -0.362
+     - -0.364
      - both
    * - ``A_CLK``, bank 1
      - -0.90
-     - -0.919
+     - -0.920
      - -0.41
-     - -0.377
+     - -0.380
      - both
    * - ``A_CLK``, bank 2
      - -0.90
-     - -0.904
+     - -0.911
      - -0.41
-     - -0.374
+     - -0.377
      - both
    * - ``A_CLK``, bank 3
      - -0.90
-     - -0.954
+     - -0.946
      - -0.41
-     - -0.394
+     - -0.388
      - both
    * - ``B_CLK``, bank 0
      - -0.90
-     - -0.861
+     - -0.864
      - -0.41
-     - -0.353
+     - -0.364
      - both
    * - ``B_CLK``, bank 1
      - -0.90
-     - -0.870
+     - -0.885
      - -0.41
-     - -0.360
+     - -0.383
      - both
    * - ``B_CLK``, bank 2
      - -0.90
-     - -0.863
+     - -0.864
      - -0.41
-     - -0.353
+     - -0.364
      - both
    * - ``B_CLK``, bank 3
      - -0.90
-     - -0.872
+     - -0.882
      - -0.41
-     - -0.362
+     - -0.380
      - both
    * - the four ``lane_d`` registers
      - +0.90
@@ -372,9 +373,9 @@ the macro pins, or against ``lane_clk`` at its pin for the lanes
      - both
    * - each scanner's working register, spread
      - 0.10
-     - 0.017
+     - 0.016
      - 0.10
-     - 0.010
+     - 0.009
      - both
 
 Figures are in ns. Both macros of a bank agree within 1 ps.
@@ -450,48 +451,48 @@ the clock's edge at its pin, clock-to-output at the loads above.
    * - ``eoc_*``
      - clk_line
      - setup, hold
-     - -0.887, 1.670
-     - -0.409, 0.713
+     - -0.895, 1.678
+     - -0.411, 0.715
    * - ``frame_sync``
      - clk_line
      - setup, hold
-     - -1.059, 1.232
-     - -0.527, 0.590
+     - -1.188, 1.353
+     - -0.577, 0.635
    * - APB inputs
      - pclk
      - setup, hold
-     - 3.000, 0.365
-     - 1.157, 0.134
+     - 2.949, 0.356
+     - 1.142, 0.130
    * - ``scan_in``, shift
      - scan_clk
      - setup, hold
-     - -0.620, 1.314
-     - -0.346, 0.629
+     - -0.536, 1.271
+     - -0.284, 0.587
    * - ``row_*``
      - clk_line
      - clock-to-output
-     - 3.575
-     - 1.427
+     - 3.552
+     - 1.435
    * - APB outputs
      - pclk
      - clock-to-output
-     - 2.087
-     - 0.779
+     - 1.981
+     - 0.745
    * - ``lane_d``
      - clk_ro
      - clock-to-output
-     - 3.016
-     - 1.269
+     - 3.024
+     - 1.271
    * - ``lane_clk``
      - clk_ro
      - delay
-     - 1.322
-     - 0.570
+     - 1.331
+     - 0.573
    * - ``scan_out``, shift
      - scan_clk
      - clock-to-output
-     - 3.961
-     - 1.549
+     - 3.602
+     - 1.504
 
 Resets
 ======
@@ -555,11 +556,10 @@ all (``runs/handoff_figures.rst``).
 Open items at the pins
 ======================
 
-No item of the release sign-off run fails at the block's pins
-(``runs/handoff_figures.rst``). Output setup and hold pass in both modes at
-every corner, the ``clk_line`` and ``scan_clk`` port registers are within
-their skew limits, and every switching port meets a buffer. One margin is
-small.
+No item of the release sign-off run fails (``runs/handoff_figures.rst``).
+Output setup and hold pass in both modes at every corner, the ``clk_line``
+and ``scan_clk`` port registers are within their skew limits, and every
+switching port meets a buffer. One margin is small.
 
 * ``lane_d`` output hold at fast passes by 0.019 ns, the smallest output
   margin of the block, with the lane offset at +0.390 ns against +0.41. A

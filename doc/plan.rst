@@ -366,8 +366,11 @@ Trees
   ``pclk`` tree is about 1.3 ns shorter than the ``clk_line`` tree at slow
   and the ``clk_ro`` tree about 0.6 ns. Delay cells on the ``scan_clk`` input
   of the ``pclk`` and ``clk_ro`` muxes bring their mean arrival in shift to
-  the ``clk_line`` tree's, the ``clk_ro`` tree's as far as its latest register
-  stays at 2.6 ns at slow. The functional clocks do not pass these cells.
+  the ``clk_line`` tree's, the ``clk_ro`` tree's as far as its latest register,
+  a lane register, stays under 2.7 ns at slow on the tree estimate, which
+  reads the lanes about 0.15 ns later than the extraction. The rest of the
+  ``clk_ro`` gap is closed by the late base (Insertion). The functional
+  clocks do not pass these cells.
 
 Skew schedule
 -------------
@@ -498,7 +501,11 @@ included, to line up with the end-of-column latches.
 
 * ``clk_ro``: the lane registers are at the base insertion plus 0.9 ns, so the
   base must stay at or below 1.8 ns at slow. ``B_CLK`` is 0.9 ns earlier than
-  the base, through a short early branch from the root.
+  the base, through a short early branch from the root. As built, the lane
+  registers hang on a trunk of their own and sit 0.9 ns after the forwarded
+  clock's pin, so the base no longer sets their insertion. The base is then
+  set as late as the estimate of 1.78 ns allows, which keeps the readout
+  domain near the line domain in shift (Trees).
 * ``clk_line``: there is no late offset, so the latest flop may reach 2.7 ns.
   With the 0.6 ns skew window the mean stays near 2.4 ns or below. ``A_CLK``
   is 0.9 ns earlier, also through an early branch.

@@ -252,4 +252,24 @@ Tree-stage estimate, shift mode::
    fast   shift line     0.874 to 1.051 ns, mean 0.962 ns over 7490 registers
    fast   shift readout  0.780 to 1.155 ns, mean 0.831 ns over 338 registers
 
-ATTEMPT_B_RESULT
+The same checks on that build's sign-off parasitics (``signoff run --only
+parasitics,electrical,slack,clocks`` into a scratch folder, then the shift
+part of ``make check-clock-tree``)::
+
+   INFO shift slow line     insertion 1.971 to 2.482 ns, mean 2.204 ns over 7490 registers
+   INFO shift slow readout  insertion 1.877 to 2.539 ns, mean 2.045 ns over 338 registers
+   PASS shift slow readout  mean 0.159 ns from the line domain's, at most 0.32
+   INFO shift fast line     insertion 0.826 to 1.061 ns, mean 0.917 ns over 7490 registers
+   INFO shift fast readout  insertion 0.777 to 1.090 ns, mean 0.835 ns over 338 registers
+   PASS shift fast readout  mean 0.082 ns from the line domain's, at most 0.12
+
+The lanes stay at 2.539 ns at slow, 0.16 ns under the limit. In func the
+``clk_ro`` skew over its 333 unscheduled pins is 0.342 ns at slow (limit
+0.6), and its latest unscheduled register, a synchronizer of the base tree,
+is at 1.874 ns. That is 0.074 ns over the plan's 1.8 ns base figure, which
+the plan derives from lane registers at the base plus 0.9 ns; the lanes
+hang on their own trunk at 2.193 ns in func, under the 2.7 ns limit that the
+figure protects (Gridiron-ZSE plan, Insertion).
+
+Release 1.1 (``runs/release_1_1.rst``) carries attempt B and passes at both
+corners: 0.153 ns at slow and 0.080 ns at fast.

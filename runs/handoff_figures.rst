@@ -2,14 +2,17 @@ Figures of the integration notes
 ================================
 
 The measured figures of ``doc/integration.rst`` come from the release run
-``release_1_0`` (``runs/release_1_0.rst``), a clean checkout of commit
-970fc54 built with ``make gds views``, signed off with ``make signoff
-SIGNOFF_FLAGS=--record`` and then checked with ``make check-views``. Its
-sign-off report names ``build/flow/10_final.odb`` with sha256 3e0c821c...
-and ``build/flow/final.gds`` with sha256 bea2ce34..., the files of that
-checkout. The own checks read the same database with the parasitics that the
-sign-off run extracted, and the views were made from it
-(``runs/handoff_views.rst``).
+``release_1_1`` (``runs/release_1_1.rst``), the flow of commit 2de4d1f with
+the pending list of 8f2330d, built with ``make gds views``, signed off with
+``make signoff SIGNOFF_JOBS=8 THREADS=8 SIGNOFF_FLAGS=--record`` and then
+checked with ``make check-views`` (29 checks, 0 failures). Its sign-off
+report names ``build/flow/10_final.odb`` with sha256 d802b062... and
+``build/flow/final.gds`` with sha256 23af61b1..., the files of the release
+build. A clean checkout of 8f2330d, built again with the same thread counts,
+gave the same databases byte for byte and a GDS that differs only in its
+date records (``runs/release_1_1.rst``, Builds). The own checks read the
+same database with the parasitics that the sign-off run extracted, and the
+views were made from it (``runs/handoff_views.rst``).
 
 The figures below were printed by ``scripts/handoff_figures.py``, run in the
 checkout of the release build after its checks, and the tables here and in
@@ -23,9 +26,10 @@ The script reads the sign-off report, the own checks' logs, the chain report,
 the views and their logs, each at its usual place under ``build/``
 (``--flow``, ``--signoff`` and ``--views`` point it elsewhere). It ends with
 status 1 and lists what it could not find when a file, a report item or a
-log line is missing. Run in the release checkout while its sign-off was
-still running, it ended with status 1 and listed the missing report and
-logs. On the earlier reference build (``build/flow``, ``build/signoff_full``
+log line is missing. Run in the checkout of release 1.0 while its sign-off
+was still running, it ended with status 1 and listed the missing report and
+logs. On the release 1.1 build, run before ``make check-views``, it ended
+with status 1 and named the missing ``check_views.log``. On the earlier reference build (``build/flow``, ``build/signoff_full``
 and the views in ``build/handoff/views``) it printed every measured figure
 of the former integration notes again. A rebuilt block needs it run again
 and every figure replaced.
@@ -44,10 +48,10 @@ the ``text`` of an item of ``checks[CHECK]['items']``.
      - value
      - key or item
    * - power, ``test=workload``, func, typical corner
-     - 57.86 mW
+     - 57.87 mW
      - ``power_mw``, item power/total
    * - internal, switching, leakage
-     - 44.21, 13.64, 0.013 mW
+     - 44.21, 13.65, 0.013 mW
      - ``internal_power_mw`` and the next two
    * - clock network, macros
      - 22.86, 0.36 mW
@@ -56,53 +60,49 @@ the ``text`` of an item of ``checks[CHECK]['items']``.
      - 356,614.59 ns
      - ``workload_ns``
    * - static drop on ``VDD``
-     - 0.076833%, 0.922 mV
+     - 0.077417%, 0.929 mV
      - item ir/drop/VDD
    * - static drop on ``VSS``
-     - 0.073167%, 0.878 mV
+     - 0.073%, 0.876 mV
      - item ir/drop/VSS
    * - mean register arrival, ``clk_line``, slow and fast
-     - 2.178, 0.910 ns
+     - 2.155, 0.900 ns
      - ``clock_arrival_clk_line_func_*_ns``
    * - the same, ``clk_ro``
-     - 1.581, 0.648 ns
+     - 1.701, 0.695 ns
      - ``clock_arrival_clk_ro_func_*_ns``
    * - the same, ``pclk``
-     - 0.863, 0.340 ns
+     - 0.854, 0.337 ns
      - ``clock_arrival_pclk_func_*_ns``
    * - the same, ``scan_clk`` in shift
-     - 2.203, 0.918 ns
+     - 2.197, 0.914 ns
      - ``clock_arrival_scan_clk_shift_*_ns``
    * - ``clk_line`` port registers from the mean, slow and fast
-     - 0.230, 0.095 ns over 279 registers
+     - 0.199, 0.081 ns over 279 registers
      - items clocks/port_skew/func/\*/clk_line
    * - worst slack, func, slow, typical and fast
-     - setup 0.752, 2.876, 3.198 ns; hold
-       0.160, 0.082, 0.019 ns
+     - setup 0.820, 2.859, 3.177 ns; hold
+       0.164, 0.083, 0.019 ns
      - ``setup_slack_func_*_ns``, ``hold_slack_func_*_ns``
    * - worst slack, shift, slow, typical and fast
-     - setup 18.152, 18.408, 18.571 ns; hold
-       0.160, 0.082, 0.021 ns
+     - setup 17.935, 18.267, 18.477 ns; hold
+       0.164, 0.083, 0.033 ns
      - ``setup_slack_shift_*_ns``, ``hold_slack_shift_*_ns``
    * - output hold in func at fast, the worst pin
      - +0.019 ns on ``lane_d[0]``
      - item slack/output_hold/func/fast_1p32V_m40C
    * - output hold in shift, the worst pin and corner
-     - +0.225 ns on ``scan_out[0]`` at fast
+     - +0.254 ns on ``scan_out[0]`` at fast
      - item slack/output_hold/shift/fast_1p32V_m40C
    * - ``scan_clk`` port skew at slow
-     - 0.323 ns against 1.2
+     - 0.121 ns against 1.2
      - item clocks/port_skew/shift/slow_1p08V_125C/scan_clk
    * - ports without a buffer
      - 0
      - item electrical/port_buffers
-   * - pins over 300 fF at slow
-     - 1, ``place15586/X`` at 302.6 fF
-     - items electrical/capacitance/\*/slow_1p08V_125C
 
-The run ends in SIGNOFF FAIL on slack, clocks, electrical and record. Apart
-from the one pin over 300 fF, each failed item is a row of
-``signoff/pending`` under which nothing fails any more.
+The run ends in SIGNOFF PASS (sign-off version 1.6d) with 28 checks passed,
+and the script lists no item that did not pass.
 
 Clock checks
 ------------
@@ -121,32 +121,32 @@ every register.
      - slow (``check_clock_tree_*_slow.log``)
      - fast (``check_clock_tree_*_fast.log``)
    * - ``clk_line``
-     - 1.909 to 2.435 ns over 7,490 pins, at most 2.435 ns
-     - 0.804 to 1.056 ns, at most 1.056 ns
+     - 1.925 to 2.432 ns over 7,490 pins, at most 2.432 ns
+     - 0.810 to 1.049 ns, at most 1.049 ns
    * - ``clk_ro``
-     - 1.391 to 1.830 ns over 333 pins, at most 2.184 ns on
+     - 1.536 to 1.877 ns over 333 pins, at most 2.192 ns on
        the lane registers
-     - 0.580 to 0.771 ns, at most 0.946 ns
+     - 0.638 to 0.791 ns, at most 0.948 ns
    * - ``pclk``
-     - 0.854 to 0.882 ns over 92 pins
-     - 0.335 to 0.350 ns
+     - 0.846 to 0.871 ns over 92 pins
+     - 0.332 to 0.345 ns
    * - ``scan_clk``, shift
-     - at most 2.475 ns
-     - at most 1.070 ns
+     - at most 2.541 ns
+     - at most 1.090 ns
 
-``check_clock_tree`` is clean in func at both corners and fails in shift at
-both. On ``scan_clk`` the readout tree's mean arrival is 0.389 ns from the
-line domain's at slow (limit 0.32 ns) and 0.178 ns at fast (limit 0.12 ns).
-The other own checks pass: the hold buffers (516 cells, 0.90% of the
-standard-cell area), the floorplan check on the final database, the
-TopMetal2 spacing, and the scan shift and four-state simulations of the
-final netlist.
+``check_clock_tree`` is clean in func and in shift at both corners. On
+``scan_clk`` the readout tree's mean arrival is 0.153 ns before the line
+domain's at slow (limit 0.32 ns) and 0.080 ns before it at fast (limit
+0.12 ns), and the APB tree's is 0.077 and 0.016 ns after it. The other own
+checks pass too: the hold buffers (487 cells, 0.85% of the standard-cell
+area), the floorplan check on the final database, the TopMetal2 spacing, and
+the scan shift and four-state simulations of the final netlist.
 
 The skew-schedule offsets of ``doc/integration.rst`` are the lines of
 ``check_skew_schedule_slow.log`` and ``check_skew_schedule_fast.log``, with
 0 and 0 of them more than 100 ps off plan. Both macros of a bank agree
-within 1 ps, and the scanners' largest spread is 0.017 ns at slow and
-0.010 ns at fast.
+within 1 ps, and the scanners' largest spread is 0.016 ns at slow and
+0.009 ns at fast.
 
 Scan chains
 -----------

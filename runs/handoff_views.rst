@@ -9,6 +9,11 @@ after that run. The views and their logs are in the checkout's
 ``build/views/``. The figures below were printed by
 ``scripts/handoff_figures.py`` (``runs/handoff_figures.rst``).
 
+Release 1.1 (``runs/release_1_1.rst``) has its views made the same way
+from its own final database (sha256 d802b062...), and ``make check-views``
+passed 29 checks with 0 failures on them. The figures of the views in
+``doc/integration.rst`` are that build's.
+
 Checks of the release views
 ---------------------------
 

@@ -266,3 +266,35 @@ deck's, where they ran. Area is the standard-cell area.
      - 0
      - 0 router, 0 deck
      - 936,786
+   * - grt_final_repair, build of da602b2
+     - final GDS, full sign-off
+     - +0.719
+     - 0
+     - +0.140, +0.007 at fast
+     - 0
+     - 0 router, 0 deck
+     - 937,580
+   * - grt_final_repair, build of 47bbb11
+     - final GDS, full sign-off
+     - +0.618
+     - 0
+     - +0.147, +0.014 at fast
+     - 0
+     - 0 router, 0 deck
+     - 937,618
+   * - clock_shift attempt B, build of 449483f
+     - final GDS, sign-off timing, clocks and electrical only
+     - +0.738
+     - 0
+     - +0.019 at fast
+     - 0
+     - 0 router
+     - -
+   * - release_1_1
+     - final GDS, full sign-off, release run, clean rebuild
+     - +0.820
+     - 0
+     - +0.164, +0.019 at fast
+     - 0
+     - 0 router, 0 deck
+     - 937,413

@@ -4,34 +4,34 @@ Gridiron-ZSE is the zero-suppression engine of a binary-readout vertex-detector 
 
 ![Placed cells by unit, with the macros, the notch and the pins, drawn from the final database by `make layout-png`](doc/layout.png)
 
-Release 1.0 is the flow of commit 970fc54, built from a clean checkout and signed off in full (runs/release_1_0.rst). The block is not signed off: timing, clocks, power, IR drop, DRC and LVS pass, and two items stay open in `signoff/pending`. One pin is 2.6 fF over the 300 fF capacitance limit, and our clock-tree check finds the readout domain's shift insertion 0.07 ns further from the line domain's than it allows. Every figure below comes from that release build unless the run column says otherwise.
+Release 1.1 is the flow of commit 2de4d1f, signed off with an empty pending list: `make signoff` ended in SIGNOFF PASS and every own check passed (runs/release_1_1.rst). A clean checkout of commit 8f2330d, built again with the same thread counts, gave the same databases byte for byte and a GDS that differs only in its date records. Every figure below comes from that release build.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells | about 32,000 | 31,819 logic cells, 7,919 registers | release_1_0 |
-| outline | die at most 3,455,000 um2, 52% starting utilization | 1,896 x 1,822 um less a 664 x 729 um notch, 3,454,512 um2, 52.11% at the floorplan | release_1_0, floorplan_fixed_outline |
-| setup, func, slow / typical / fast | 0 | +0.752 / +2.876 / +3.198 ns | release_1_0 |
-| hold, func, slow / typical / fast | 0 | +0.160 / +0.082 / +0.019 ns | release_1_0 |
-| hold, shift, slow / typical / fast | 0 | +0.160 / +0.082 / +0.021 ns | release_1_0 |
-| port skew, clock slew | 0.5 ns in func and 1.2 ns in shift, 150 ps at typical | 0.323 ns, 93 ps | release_1_0 |
-| skew schedule, each offset within 100 ps of plan | slow and fast | 40 of 40 at each corner | release_1_0 |
-| skew within a domain, insertion delay | 0.6 ns, 2.7 ns | clk_line 0.526 ns at slow, at most 2.435 ns | release_1_0 |
-| domains' shift insertion, from the line domain's | 0.32 ns at slow, 0.12 ns at fast | readout 0.389 and 0.178 ns, missed | release_1_0 |
-| capacitance, fanout, slew, port buffers | 0 pins over | 1 pin at 302.6 fF, missed, the rest 0 | release_1_0 |
-| hold buffers | under 8% of cell area | 0.90% | release_1_0 |
-| static IR drop | 3% per rail | 0.077% | release_1_0 |
-| DRC, LVS | clean | 0 deck markers, 0 router markers, LVS clean | release_1_0 |
-| power, workload run | | 57.86 mW at typical | release_1_0 |
-| drain of four full memories | at most 82,000 ns | 81,920 ns | release_1_0 |
-| testbench, gate simulation | every run passes | 12 of 12 on RTL, 24 of 24 on netlists | release_1_0 |
-| line and branch coverage | 90% | 99.69% and 99.28% | release_1_0 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | release_1_0, mutants |
+| cells | about 32,000 | 31,819 logic cells, 7,919 registers | release_1_1 |
+| outline | die at most 3,455,000 um2, 52% starting utilization | 1,896 x 1,822 um less a 664 x 729 um notch, 3,454,512 um2, 52.11% at the floorplan | release_1_1, floorplan_fixed_outline |
+| setup, func, slow / typical / fast | 0 | +0.820 / +2.859 / +3.177 ns | release_1_1 |
+| hold, func, slow / typical / fast | 0 | +0.164 / +0.083 / +0.019 ns | release_1_1 |
+| hold, shift, slow / typical / fast | 0 | +0.164 / +0.083 / +0.033 ns | release_1_1 |
+| port skew, clock slew | 0.5 ns in func and 1.2 ns in shift, 150 ps at typical | 0.199 ns, 107 ps | release_1_1 |
+| skew schedule, each offset within 100 ps of plan | slow and fast | 40 of 40 at each corner | release_1_1 |
+| skew within a domain, insertion delay | 0.6 ns, 2.7 ns | clk_line 0.506 ns at slow, at most 2.541 ns | release_1_1 |
+| domains' shift insertion, from the line domain's | 0.32 ns at slow, 0.12 ns at fast | readout 0.153 and 0.080 ns, APB 0.077 and 0.016 ns | release_1_1 |
+| capacitance, fanout, slew, port buffers | 0 pins over | 0 | release_1_1 |
+| hold buffers | under 8% of cell area | 0.85% | release_1_1 |
+| static IR drop | 3% per rail | 0.077% | release_1_1 |
+| DRC, LVS | clean | 0 deck markers, 0 router markers, LVS clean | release_1_1 |
+| power, workload run | | 57.87 mW at typical | release_1_1 |
+| drain of four full memories | at most 82,000 ns | 81,920 ns | release_1_1 |
+| testbench, gate simulation | every run passes | 12 of 12 on RTL, 24 of 24 on netlists | release_1_1 |
+| line and branch coverage | 90% | 99.69% and 99.28% | release_1_1 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | release_1_1, mutants |
 
 ## State
 
 - RTL freeze is declared at commit 9a6c9b6. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/.
-- Closed: specification, reference model, RTL, testbench, constraints by mode, the flow from RTL to GDS with a fixed outline, port buffers, scan chains, the scheduled clock trees balanced in shift, wire estimates fitted to the extraction, hold repair at both corners in both modes, the hand-off views (`make views`, `make check-views`) and the project's own checks on the final layout.
-- Open: the two items in `signoff/pending`. The post-route ECO stage (`make eco`, runs/eco.rst) is outside the chain to GDS, since its incremental route still stops on the router's DRT-1010.
+- Closed: specification, reference model, RTL, testbench, constraints by mode, the flow from RTL to GDS with a fixed outline, port buffers, scan chains, the scheduled clock trees balanced in shift, wire estimates fitted to the extraction, hold repair at both corners in both modes, slew and capacitance repair on the routes that the detailed router follows, the hand-off views (`make views`, `make check-views`) and the project's own checks on the final layout. `signoff/pending` is empty.
+- Open: the post-route ECO stage (`make eco`, runs/eco.rst) is outside the chain to GDS, since its incremental route still stops on the router's DRT-1010. The release needs no post-route repair.
 - Two surviving mutants are listed in runs/mutants.rst as weaknesses of the bench.
 
 ## Required tools
@@ -42,7 +42,7 @@ Release 1.0 is the flow of commit 970fc54, built from a clean checkout and signe
 
 ## Tests
 
-`make signoff` rebuilds every stage from a clean checkout to GDS and the hand-off netlist, runs the whole `signoff run` on that build and then the project's own checks: floorplan on the final database, skew schedule and clock tree at slow and fast on sign-off's parasitics, hold buffers, the scan shift and four-state simulations of the final netlist, and TopMetal2 spacing. It fails unless the verdict is SIGNOFF PASS and every own check passes, and names what failed. It took 50 minutes on 8 threads for the release build, with `make gds views` first; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+`make signoff` rebuilds every stage from a clean checkout to GDS and the hand-off netlist, runs the whole `signoff run` on that build and then the project's own checks: floorplan on the final database, skew schedule and clock tree at slow and fast on sign-off's parasitics, hold buffers, the scan shift and four-state simulations of the final netlist, and TopMetal2 spacing. It fails unless the verdict is SIGNOFF PASS and every own check passes, and names what failed. For release 1.1 the build took 30 minutes and the sign-off with the own checks 28, each on 8 threads beside another run; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
 The test command is `bash .ci/run`, which runs `make ci`: the reference model's unit tests, `signoff run signoff/gridiron_zse.toml --only lock,design,bench,coverage,mutants`, the flow through placement and scan stitching with the floorplan and scan check, and `signoff run --early` on the stitched database. It takes about six minutes from a clean checkout.
 
