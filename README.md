@@ -4,7 +4,7 @@ Gridiron-ZSE is the zero-suppression engine of a binary-readout vertex-detector 
 
 ![Placed cells by unit, with the macros, the notch and the pins, drawn from the final database by `make layout-png`](doc/layout.png)
 
-Release 1.1 is the flow of commit 2de4d1f, signed off with an empty pending list: `make signoff` ended in SIGNOFF PASS and every own check passed (runs/release_1_1.rst). A clean checkout of commit 8f2330d, built again with the same thread counts, gave the same databases byte for byte and a GDS that differs only in its date records. Every figure below comes from that release build.
+Release 1.1 is the flow of commit 2de4d1f, signed off with an empty pending list: `make signoff` ended in SIGNOFF PASS and every own check passed (runs/release_1_1.rst). A clean checkout of commit 8f2330d, built again with the same thread counts, gave the same databases byte for byte and a GDS that differs only in its date records, and `make signoff` on it passed as well. Every figure below comes from that release build.
 
 | target | limit | measured | run |
 |---|---|---|---|
