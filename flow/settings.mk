@@ -1,7 +1,7 @@
 # COMMON
 DESIGN ?= gridiron_zse
 FLOW_DIR ?= build/flow
-THREADS ?= 4
+THREADS ?= 8
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACRO = RM_IHPSG13_2P_256x32_c2_bm_bist

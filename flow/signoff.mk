@@ -14,13 +14,14 @@ FINAL_NETLIST ?= $(VIEWS_DIR)/$(DESIGN).v
 OWN_CHECKS = check-floorplan-final check-skew-schedule check-clock-tree check-hold-buffers \
   check-scan-shift-final check-xprop-final check-tm2
 
-.PHONY: signoff check-floorplan-final check-scan-shift-final check-xprop-final check-tm2 test-tm2
+.PHONY: signoff check-tools check-floorplan-final check-scan-shift-final check-xprop-final check-tm2 test-tm2
 
 # Every stage to GDS, the whole sign-off run on this build, then each of the
 # project's own checks. Each is run even when an earlier one fails, and a
 # check that has no rule counts as failed. Only SIGNOFF PASS passes the
 # sign-off run. It has a line of its own, so that make -n only prints it.
 signoff:
+	$(MAKE) check-tools
 	$(MAKE) gds $(FINAL_NETLIST)
 	@mkdir -p $(LOGS); signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 \
 	  | tee $(LOGS)/signoff.log || true
@@ -39,6 +40,21 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGETS FAILED:$$failed"; exit 1; fi; \
 	echo "SIGNOFF TARGETS PASSED"
+
+# TOOLS AND KIT
+# Everything the release build and its checks use, found from PATH,
+# PDK_ROOT and FLOW_HOME alone
+REQUIRED_TOOLS = signoff yosys openroad sta verilator iverilog klayout python3 make
+REQUIRED_FILES = $(KIT) $(FAST_LIBS) $(VIEW_LIBS_typ) $(CELL_GDS) $(MACRO_GDS) $(LAYER_MAP) $(RCX_RULES) $(ABC_SCRIPT) $(CARRY_MAP)
+
+check-tools:
+	@missing=""; \
+	for tool in $(REQUIRED_TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	yosys -p 'help read_slang' > /dev/null 2>&1 || missing="$$missing yosys:read_slang"; \
+	python3 -c 'import klayout.db' > /dev/null 2>&1 || missing="$$missing python3:klayout.db"; \
+	for file in $(REQUIRED_FILES); do [ -f $$file ] || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "TOOLS MISSING:$$missing"; exit 1; fi; \
+	echo "TOOLS FOUND: $(words $(REQUIRED_TOOLS)) tools, read_slang, klayout.db, $(words $(REQUIRED_FILES)) kit files"
 
 # FLOORPLAN TARGETS ON THE FINAL DATABASE
 # The final database always carries the stitched chains
@@ -61,14 +77,14 @@ check-xprop-final: $$(FINAL_NETLIST)
 
 # TOPMETAL2 SPACING
 check-tm2: $(FLOW_DIR)/final.gds
-	@mkdir -p $(LOGS); $(PYTHON_EXE) scripts/check_tm2.py --top $(DESIGN) $< 2>&1 | tee $(LOGS)/check_tm2.log
+	@mkdir -p $(LOGS); python3 scripts/check_tm2.py --top $(DESIGN) $< 2>&1 | tee $(LOGS)/check_tm2.log
 
 # The check's own cases: each must give the verdict written beside it
 test-tm2:
-	@$(PYTHON_EXE) tests/cases/tm2/make_cases.py build/tm2_cases
+	@python3 tests/cases/tm2/make_cases.py build/tm2_cases
 	@wrong=0; for case in build/tm2_cases/*.gds; do \
 	  expected=$$(cat $${case%.gds}.expected); \
-	  if $(PYTHON_EXE) scripts/check_tm2.py $$case > $${case%.gds}.log 2>&1; then got=PASS; else got=FAIL; fi; \
+	  if python3 scripts/check_tm2.py $$case > $${case%.gds}.log 2>&1; then got=PASS; else got=FAIL; fi; \
 	  echo "$$got $$(basename $$case .gds) (expected $$expected)"; \
 	  [ "$$got" = "$$expected" ] || wrong=1; \
 	done; exit $$wrong
