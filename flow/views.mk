@@ -24,7 +24,8 @@ export VIEWS_DIR VIEWS_DB RCX_RULES
 .PHONY: views
 
 views: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_powered.v \
-  $(VIEW_FUNC_LIBS) $(VIEW_SHIFT_LIBS) $(VIEW_SPEFS) $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
+  $(VIEW_FUNC_LIBS) $(VIEW_SHIFT_LIBS) $(VIEW_SPEFS) $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc \
+  $(VIEWS_DIR)/$(DESIGN)_chains.tsv
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)
@@ -48,9 +49,22 @@ $(VIEW_SHIFT_LIBS): $(VIEWS_DIR)/$(DESIGN)_shift_%.lib: $(VIEWS_DIR)/$(DESIGN)_%
 	  $(OPENROAD) flow/views.tcl > $(VIEWS_LOGS)/shift_$*.log 2>&1 || { tail -5 $(VIEWS_LOGS)/shift_$*.log; exit 1; }
 
 # CONSTRAINTS AS SIGNED OFF
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# The mode's SDC with each mean clock arrival that sign-off's helper finds
+# written out, so that a timer reads it alone. All corners share a session.
+SDC_HELPER = /opt/signoff/sdc.tcl
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl $(VIEW_SPEFS) $(VIEWS_DB)
+	@mkdir -p $(@D) $(VIEWS_LOGS)
+	VIEW_SDC=$< VIEW_OUT=$@.tmp SDC_HELPER=$(SDC_HELPER) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	  $(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(VIEW_LIBS_$(corner))") \
+	  $(OPENROAD) flow/handoff_sdc.tcl > $(VIEWS_LOGS)/sdc_$*.log 2>&1 || { tail -5 $(VIEWS_LOGS)/sdc_$*.log; exit 1; }
+	mv $@.tmp $@
+
+# SCAN CHAINS
+$(VIEWS_DIR)/$(DESIGN)_chains.tsv: $(VIEWS_DB) flow/chain_table.tcl
+	@mkdir -p $(@D) $(VIEWS_LOGS)
+	VIEW_OUT=$@.tmp $(OPENROAD) flow/chain_table.tcl > $(VIEWS_LOGS)/chains.log 2>&1 || { tail -5 $(VIEWS_LOGS)/chains.log; exit 1; }
+	mv $@.tmp $@
 
 # LAYOUT PICTURE
 # Placed cells coloured by unit, with the macros, the notch and the pins,
@@ -69,9 +83,13 @@ $(LAYOUT_PNG): $(VIEWS_DIR)/units.tsv flow/unit_picture.py
 	klayout -zz -r flow/unit_picture.py -rd shapes=$< -rd width=$(PICTURE_WIDTH) -rd out=$@ > $(VIEWS_LOGS)/layout_png.log 2>&1 || { tail -5 $(VIEWS_LOGS)/layout_png.log; exit 1; }
 
 # VIEW CHECKS
-# Each view against the final DEF and GDS and the sign-off run's parasitics
+# Each view against the final DEF and GDS and the sign-off run on the same
+# database, the hand-off SDC in sta with the views alone, the chip's view of
+# the lanes and the chain table against the hand-off netlist
 .PHONY: check-views
 
 check-views: views
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FLOW_DIR)/10_final.def --gds $(VIEWS_GDS) \
-	  --signoff-spef $(SIGNOFF_OUT)/parasitics 2>&1 | tee $(VIEWS_LOGS)/check_views.log
+	  --signoff-spef $(SIGNOFF_OUT)/parasitics --signoff $(SIGNOFF_OUT) --chains $(FLOW_DIR)/reports/06_chains.txt \
+	  --libs $(foreach corner,$(VIEW_CORNERS),$(foreach lib,$(VIEW_LIBS_$(corner)),$(corner)=$(lib))) --threads $(THREADS) \
+	  2>&1 | tee $(VIEWS_LOGS)/check_views.log

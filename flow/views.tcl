@@ -42,6 +42,10 @@ close $handle
 read_sdc $sdc
 file delete $sdc
 
+# Write the arcs without the 5% derates. A chip's timer applies its own
+# on-chip variation to a block's arcs, so derated arcs would count it twice.
+unset_timing_derate
+
 # FORWARDED CLOCK
 # Drop lane_clk and its budgets. The writer turns a generated clock on an
 # output port into an arc from the port to itself with infinite delay.
