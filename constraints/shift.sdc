@@ -19,16 +19,15 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # MODE
-# Shift mode: the clock muxes select scan_clk, the reset synchronizers are
-# bypassed, every scan flop takes its scan input and every clock gate is open.
+# Test mode: the clock muxes select scan_clk and the reset synchronizers are
+# bypassed. scan_en switches between shift and capture cycles, so it is an
+# input with its budget, and capture is timed on scan_clk as well.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports {rst_line_n rst_ro_n presetn}] ;# resets stay released while the chains shift
 
 # ELECTRICAL
 set_max_fanout 8 [current_design]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {scan_clk clk_line clk_ro pclk}]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {scan_in* eoc_* frame_sync apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {scan_in* scan_en rst_line_n rst_ro_n presetn eoc_* frame_sync apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set_load 0.020 [get_ports {scan_out* row_* apb_prdata* apb_pready apb_pslverr}]
 set_load 0.030 [get_ports {lane_d* lane_clk}]
 
@@ -38,11 +37,20 @@ set_input_delay {*}$scan -min 0.0 [get_ports scan_in*]
 set_input_delay {*}$scan -max 16.0 [get_ports scan_in*]
 set_output_delay {*}$scan -min 0.0 [get_ports scan_out*]
 set_output_delay {*}$scan -max 16.0 [get_ports scan_out*]
+set_input_delay {*}$scan -min 0.0 [get_ports scan_en]
+set_input_delay {*}$scan -max 16.0 [get_ports scan_en]
+
+# RESETS
+# The bypassed resets reach the flops' reset pins directly, driven by the
+# tester on scan_clk with the left edge's budget.
+set_input_delay {*}$scan -min 0.0 [get_ports {rst_line_n rst_ro_n presetn}]
+set_input_delay {*}$scan -max 16.0 [get_ports {rst_line_n rst_ro_n presetn}]
 
 # FUNCTIONAL PORTS
-# While scan_en is high no flop captures its functional input, and the
-# receivers of the functional outputs ignore them during shift.
+# The tester applies the functional inputs before a pattern's capture cycle
+# and holds them through it, and strobes the functional outputs only after
+# capture, so no path to or from them is timed on scan_clk.
 set_input_delay -clock scan_clk 0.0 [get_ports {eoc_* frame_sync apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set_output_delay -clock scan_clk 0.0 [get_ports {row_* lane_d* apb_prdata* apb_pready apb_pslverr}]
-set_false_path -from [get_ports {eoc_* frame_sync apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}] ;# functional inputs are not captured in shift
-set_false_path -to [get_ports {row_* lane_d* apb_prdata* apb_pready apb_pslverr}] ;# functional outputs are not observed in shift
+set_false_path -from [get_ports {eoc_* frame_sync apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}] ;# held static through capture by the tester
+set_false_path -to [get_ports {row_* lane_d* apb_prdata* apb_pready apb_pslverr}] ;# strobed by the tester only after capture

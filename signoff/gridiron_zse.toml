@@ -48,6 +48,18 @@ driver = "sg13g2_buf_2"
 name = "presetn"
 driver = "sg13g2_buf_2"
 
+# In shift the bypassed resets are inputs on scan_clk with the left edge's
+# 16 ns, as scan_en is
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "presetn"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
 [[timing.port]]
 name = "lane_clk"
 load_ff = 30
