@@ -387,8 +387,9 @@ chain then fixes the offset at fast. The first plan asked for half the slow
 value at fast, 0.45 ns, which no chain that meets 0.9 ns at slow builds: on
 the macro pins the tuner found no cell that brought both corners nearer
 (``runs/clock_estimates.rst``). The fast values are therefore 0.46 times the
-slow ones, 0.41 ns, and each is checked below against the hold it must
-cover at fast.
+slow ones, 0.41 ns for the macros, and each is checked below against the
+hold it must cover at fast. The lane value is set from its need at fast and
+the slow value follows from it (Lane offset).
 
 .. list-table::
    :header-rows: 1
@@ -406,8 +407,8 @@ cover at fast.
      - macro input hold, and more time for the read access
    * - the four ``lane_d`` output registers
      - the ``lane_clk`` output path
-     - +0.9 ns
-     - +0.41 ns
+     - +1.12 ns
+     - +0.515 ns
      - ``lane_d`` output hold against the forwarded clock
    * - each scanner's working register
      - its own mean
@@ -462,26 +463,50 @@ Lane offset
 ~~~~~~~~~~~
 
 The receiver needs ``lane_d`` to hold 0.5 ns after the ``lane_clk`` edge at
-the pins, plus 50 ps of uncertainty. The data changes at the offset plus the
-register's clock-to-Q plus the output buffer (about 0.05 ns at fast and
-0.1 ns at slow) after that edge.
+the pins, plus 50 ps of uncertainty. Both leave the block from the same
+``clk_ro`` tree, the data through the lane registers and the clock through
+the lane clock gate, so the offset is the lane registers' clock arrival less
+the arrival at the ``lane_clk`` pin.
+
+We size the offset for the timer at chip level, which reads the block's
+timing view. It derates the data path by 0.95 and the forwarded clock by
+1.05 over their whole length and gives no credit for the clock path that
+the two share inside the block. Flat sign-off credits that shared path, so
+it reads more hold than the chip does. The need binds at fast:
+
+* ``L``, the ``lane_clk`` path from ``clk_ro`` to the pin (clock mux, root,
+  four trunk buffers, lane hub, clock gate, port buffer), is 0.56 ns at fast.
+* ``T``, clock-to-Q of sg13g2_sdfrbpq_1 into 10 fF and the sg13g2_buf_4
+  port buffer into 30 fF, is 0.22 ns at fast.
+* ``M``, a margin of 0.06 ns for movement between builds. Integration
+  builds of the same RTL moved this hold by up to 0.06 ns.
+
+The data changes at 0.95 (L + offset + T) and the clock edge is at 1.05 L,
+so 0.95 (offset + T) - 0.10 L must reach 0.55 + M. That needs an offset of
+at least 0.48 ns at fast.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - case
-     - data change against 0.55 ns required
-   * - fast, +0.41 ns
-     - 0.41 + 0.17 + 0.05 = 0.63 ns, +0.08 ns
-   * - slow, +0.9 ns
-     - 0.9 + 0.37 + 0.1 = 1.37 ns, +0.82 ns
-   * - fast, +0.3 ns (a +0.6 ns slow offset, design review R7)
-     - 0.3 + 0.17 + 0.05 = 0.52 ns, -0.03 ns
+     - hold slack, chip view, fast
+   * - +0.515 ns (plan)
+     - 0.95 x (0.515 + 0.22) - 0.10 x 0.56 - 0.55 = +0.09 ns
+   * - +0.415 ns (plan's band edge)
+     - 0.95 x (0.415 + 0.22) - 0.10 x 0.56 - 0.55 = -0.003 ns
+   * - +0.41 ns (release 1.1 plan)
+     - 0.95 x (0.41 + 0.22) - 0.10 x 0.56 - 0.55 = -0.01 ns
 
-Setup at slow keeps 10 - 0.3 - 4.5 - 1.37 = 3.83 ns. A larger offset would
-buy more hold margin, but the lane registers sit at the base insertion plus
-the offset, and the insertion limit caps that sum.
+The offset is built from delay cells, which keep 0.46 of their slow delay
+at fast, so the slow value is 1.12 ns. That stays under the 1.2 ns offset
+limit, with 0.08 ns for the build, and the lane registers then sit at the
+``lane_clk`` path plus 1.12 ns, which the insertion limit caps (Insertion).
+At slow the chip view keeps 10 - 0.3 - 4.5 - 1.05 (1.12 + 0.45) - 0.10 x
+1.3 = 3.42 ns of setup on ``lane_d``, with 0.45 ns of clock-to-Q and port
+buffer and a 1.3 ns ``lane_clk`` path. A build at the lower edge of the
+schedule's band at fast has no hold left in the chip view, so the hand-off
+checks repeat that view on every build.
 
 Scanner spread
 ~~~~~~~~~~~~~~
@@ -499,13 +524,17 @@ Insertion
 Insertion delay is at most 2.7 ns at slow to any flop or macro pin, offsets
 included, to line up with the end-of-column latches.
 
-* ``clk_ro``: the lane registers are at the base insertion plus 0.9 ns, so the
-  base must stay at or below 1.8 ns at slow. ``B_CLK`` is 0.9 ns earlier than
-  the base, through a short early branch from the root. As built, the lane
-  registers hang on a trunk of their own and sit 0.9 ns after the forwarded
-  clock's pin, so the base no longer sets their insertion. The base is then
-  set as late as the estimate of 1.78 ns allows, which keeps the readout
-  domain near the line domain in shift (Trees).
+* ``clk_ro``: the lane registers hang on a trunk of their own and sit
+  1.12 ns after the ``lane_clk`` pin, so the ``lane_clk`` path must stay at or
+  below 2.7 - 1.12 - 0.1 = 1.48 ns at slow, the 0.1 ns being the schedule's
+  band. This is the figure that the lane offset protects. The other
+  ``clk_ro`` registers are bounded only by the 2.7 ns limit and the 0.6 ns
+  skew within the domain. Their base tree is set late, with its latest
+  register at 2.1 ns on the tree estimate, 0.6 ns inside the limit. In
+  shift that keeps the readout domain near the line domain, which the
+  ``scan_clk`` leg alone cannot do once the lane registers sit 1.12 ns late
+  (Trees). ``B_CLK`` is 0.9 ns earlier than the read registers, through a
+  short early branch from the root.
 * ``clk_line``: there is no late offset, so the latest flop may reach 2.7 ns.
   With the 0.6 ns skew window the mean stays near 2.4 ns or below. ``A_CLK``
   is 0.9 ns earlier, also through an early branch.
@@ -588,13 +617,13 @@ Port budgets are in the Gridiron-ZSE interface, Port timing.
      - 0.6 ns apart from the schedule
      - requirements
    * - largest offset
-     - 1.2 ns, 0.9 ns planned
+     - 1.2 ns, 1.12 ns planned
      - Skew schedule
    * - schedule accuracy
      - 100 ps of plan at each corner
      - requirements
    * - insertion delay
-     - 2.7 ns, 1.8 ns base for ``clk_ro``
+     - 2.7 ns, 1.48 ns for the ``lane_clk`` path
      - Insertion
    * - hold buffers
      - under 8% of standard-cell area

@@ -25,11 +25,12 @@ CLOCK_PIN_SLEW = 0.14
 SKEW_CELLS = sg13g2_dlygate4sd3_1 0.575 0.245 sg13g2_dlygate4sd2_1 0.256 0.102 sg13g2_dlygate4sd1_1 0.205 0.086 \
   sg13g2_buf_2 0.10 0.047
 SKEW_TOLERANCE = 0.03
-# The readout base is set as late as the plan's 1.8 ns allows, less 0.02 ns,
-# since in shift a later base brings the readout domain's mean nearer the
-# line domain's without moving the lane registers, and within this window
-# below the read registers, 0.1 ns inside the 0.6 ns skew limit
-BASE_CEILING = 1.78
+# The readout base is set late, since in shift a later base brings the
+# readout domain's mean nearer the line domain's without moving the lane
+# registers, which the shift leg cannot pass (SHIFT_CEILING). 2.1 ns keeps its
+# latest register 0.6 ns inside the insertion limit. The base stays within
+# this window below the read registers, 0.1 ns inside the 0.6 ns skew limit.
+BASE_CEILING = 2.1
 BASE_SKEW_WINDOW = 0.5
 SETUP_MARGIN = 0.0
 HOLD_MARGIN = 0.05

@@ -1,6 +1,7 @@
 set corner $::env(CORNER)
 set database $::env(CHECK_DB)
 set tolerance 0.1
+set offset_limit 1.2
 set failures 0
 
 proc verdict {ok text} {
@@ -85,8 +86,8 @@ foreach entry [read_skew_schedule $::env(SKEW_SCHEDULE)] {
       continue
     }
     set offset [expr {$at - [mean $times]}]
-    verdict [expr {abs($offset - $planned) <= $tolerance}] [format "%-46s %+.3f ns against %s, plan %+.3f" \
-      $name $offset $basis $planned]
+    verdict [expr {abs($offset - $planned) <= $tolerance && abs($offset) <= $offset_limit}] \
+      [format "%-46s %+.3f ns against %s, plan %+.3f, limit %.1f" $name $offset $basis $planned $offset_limit]
   }
 }
 
@@ -94,4 +95,4 @@ if {$failures} {
   puts "check_skew_schedule: $failures failures at $corner"
   exit 1
 }
-puts "check_skew_schedule: every offset within [format %.1f $tolerance] ns of plan at $corner"
+puts "check_skew_schedule: every offset within [format %.1f $tolerance] ns of plan and [format %.1f $offset_limit] ns of zero at $corner"

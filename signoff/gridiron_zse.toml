@@ -105,7 +105,7 @@ load_ff = 30
 # REGISTERS CLOCKED APART
 [[timing.offset]]
 name = ["lanes[*].serializer.lane_d*"]
-reason = "the skew schedule clocks the four lane_d output registers 0.9 ns late at slow and 0.41 ns at fast against the clk_ro base, so that lane_d holds 0.5 ns after the forwarded clock lane_clk at its pin"
+reason = "the skew schedule clocks the four lane_d output registers 1.12 ns late at slow and 0.515 ns at fast against the forwarded clock, so that lane_d holds 0.5 ns after lane_clk at its pin as a chip-level timer sees it"
 
 # SCAN
 [[inserted]]
@@ -140,4 +140,4 @@ reason = "registers are 32-bit words, so the two byte-address bits are not decod
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch where the readout chain steps into the lane_d port registers, which the clock schedule clocks 0.9 ns late"
+reason = "lockup latch where the readout chain steps into the lane_d port registers, which the clock schedule clocks 1.12 ns late"
