@@ -28,31 +28,48 @@ set um [$block getDbUnitsPerMicron]
 # The kit's one rule set, with capacitance scaled for the maximum and minimum
 # RC as sign-off does. New nets and nets without wires take the placement
 # estimate, which every later edit updates.
-proc extract {tag} {
+#
+# Extract only in sessions that write no database. OpenRCX first rewrites
+# every net's wire in its own path order (odb::orderWires), and the detailed
+# router misreads such a path where a bend ends on an extended point: it
+# joins the path's first and last points into one diagonal segment and stops
+# with DRT-1010. The repair sessions therefore read the SPEF of a session of
+# their own.
+set tag [expr {$step eq "report" ? "$::env(ECO_TAG)_${mode}_$::env(ECO_CORNER)" : $::env(ECO_TAG)}]
+proc spef_file {corner} {
+  return $::out/09_eco_$::tag.spef.$corner
+}
+
+proc extract {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::out/eco_$tag.spef
+  set spef $::out/09_eco_$::tag.spef
   write_spef $spef
   set text [read [open $spef]]
   file delete $spef
   regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)} $text -> unit scale
   foreach corner $::corners {
-    set handle [open $spef.$corner w]
+    set handle [open [spef_file $corner] w]
     puts -nonewline $handle [regsub -line {^\*C_UNIT.*$} $text "*C_UNIT [expr {$unit * $::env(ECO_CAP_SCALE_$corner)}] $scale"]
     close $handle
-    lappend ::spefs $corner $spef.$corner
   }
-  annotate
 }
 
 proc annotate {} {
   estimate_parasitics -placement
-  foreach {corner spef} $::spefs {
-    read_spef -corner $corner $spef
+  foreach corner $::corners {
+    read_spef -corner $corner [spef_file $corner]
   }
 }
-set tag [expr {$step eq "report" ? "${step}_${mode}_$::env(ECO_CORNER)" : $step}]
-extract $tag
+
+if {$step eq "parasitics"} {
+  extract
+  exit
+}
+if {$step eq "report"} {
+  extract
+}
+annotate
 
 source flow/clock_arrival.tcl
 
@@ -74,7 +91,8 @@ if {$mode eq "func"} {
       } else {
         continue
       }
-      dict set offsets [get_full_name $pin] [dict create plan [dict create slow [dict get $entry slow_ns] fast [dict get $entry fast_ns]] references $references]
+      dict set offsets [get_full_name $pin] [dict create plan [dict create slow [dict get $entry slow_ns] fast [dict get $entry fast_ns]] \
+        references $references kind [lindex [split $reference :] 0]]
     }
   }
 }
@@ -510,6 +528,27 @@ if {$step eq "func"} {
       add_element [pin_name $name] $element [list [sta::sta_to_db_pin [sta::find_pin $name]]]
     }
   }
+
+  # LANE REGISTERS
+  # Registers timed against the forwarded clock's port share one branch.
+  # When their mean is short of plan, delay cells go in front of all of them.
+  set late_pins [lmap name [dict keys $offsets] { expr {[dict get $offsets $name kind] eq "port" ? $name : [continue]} }]
+  if {[llength $late_pins]} {
+    set needed [lmap corner $corners {
+      set total 0.0
+      foreach name $late_pins {
+        set total [expr {$total + [dict get $offsets $name plan $corner] - [offset $name $corner]}]
+      }
+      expr {$total / [llength $late_pins]}
+    }]
+    puts [format "lane registers short of plan by %.3f ns at slow and %.3f ns at fast" {*}$needed]
+    if {max([lindex $needed 0], [lindex $needed 1]) >= $::env(SKEW_TOLERANCE)} {
+      set loads [lmap name $late_pins { sta::sta_to_db_pin [sta::find_pin $name] }]
+      foreach element [element_set {*}$needed] {
+        add_element lane_registers $element $loads
+      }
+    }
+  }
   legalize $cells_before
   annotate
 
@@ -607,48 +646,9 @@ proc guide_unrouted {} {
 }
 
 # DETAILED ROUTE
-# The router cannot read back some of its own wires at off-grid macro and
-# port pins (DRT-1010, non-orthogonal wire), although no edit touched them.
-# It names one such net for each worker and run. Those nets lose their wires
-# inside an incremental global route, which keeps their guides: without it,
-# each retry named as many other nets.
-proc unroute_named {names} {
-  foreach name $names {
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$::block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "DRT-1010 names net $name, which is not in the database"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
 proc route_detailed {} {
   guide_unrouted
-  for {set attempt 0} {$attempt < 8} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::reports/09_eco_drc.rpt -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set names {}
-    foreach {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $text] {
-      lappend names $name
-    }
-    if {![llength $names]} {
-      error $message
-    }
-    puts "nets routed again after DRT-1010: [llength [lsort -unique $names]]"
-    global_route -start_incremental
-    unroute_named [lsort -unique $names]
-    global_route -end_incremental -congestion_report_file $::reports/09_eco_congestion.rpt
-  }
-  error "detailed route failed after $attempt attempts: $message"
+  detailed_route -output_drc $::reports/09_eco_drc.rpt -verbose 1
 }
 
 # SHIFT MODE: HOLD AND THE ROUTE
@@ -667,11 +667,17 @@ if {$step eq "shift"} {
   unroute_touched $cells_before $nets_before
 
   # DETAILED ROUTE AND ANTENNAS
+  # A wire in OpenRCX's path order would stop the router with DRT-1010
+  # minutes into the run, so such wires stop the stage before it starts.
   foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   set_thread_count $::env(ROUTE_THREADS)
   file delete $reports/09_eco_drc.rpt
+  set ordered [lmap net [$block getNets] { expr {[$net isWireOrdered] ? [$net getName] : [continue]} }]
+  if {[llength $ordered]} {
+    error "[llength $ordered] nets carry wires in extraction order: [lrange $ordered 0 4]"
+  }
   route_detailed
   set round 0
   while {[check_antennas] > 0 && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
@@ -709,6 +715,30 @@ if {$step eq "report"} {
     puts $handle "Schedule offsets"
     report_offsets $handle
   }
+
+  # NEED FOR AN ECO
+  # An offset outside the schedule check's band, or a setup or hold slack
+  # below zero, at this corner in this mode
+  set needs {}
+  dict for {pin entry} $offsets {
+    set distance [expr {[offset $pin $corner] - [dict get $entry plan $corner]}]
+    if {abs($distance) > $::env(ECO_BAND)} {
+      lappend needs [format "offset %s %+.3f ns from plan" $pin $distance]
+    }
+  }
+  foreach side {max min} check {setup hold} {
+    set slack [sta::worst_slack -$side -corner $corner]
+    if {$slack < 0.0} {
+      lappend needs [format "%s %+.3f ns, %d endpoints" $check $slack [sta::endpoint_violation_count $side]]
+    }
+  }
+  puts $handle ""
+  if {![llength $needs]} {
+    puts $handle "needed: nothing"
+  }
+  foreach need $needs {
+    puts $handle "needed: $mode $corner $need"
+  }
   close $handle
   report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $name
   report_checks -path_delay min -group_path_count 5 -format end -digits 3 >> $name
@@ -718,6 +748,8 @@ if {$step eq "report"} {
   puts [read [open $name]]
 }
 
-foreach {corner spef} $spefs {
-  file delete $spef
+if {$step eq "report"} {
+  foreach corner $corners {
+    file delete [spef_file $corner]
+  }
 }

@@ -1,7 +1,7 @@
 set out $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 
-read_db $out/09_route.odb
+read_db $out/09_eco.odb
 
 # FILL CELLS
 # Plain fill only: the kit's decap cells break M1.b beside routed wires.

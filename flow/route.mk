@@ -53,8 +53,9 @@ $(FLOW_DIR)/09_route.odb: $(FLOW_DIR)/09_route.stamp
 	$(call run,route,09_route)
 
 # FILL AND FINAL DATABASE
-$(FLOW_DIR)/10_final.stamp: FORCE | $(FLOW_DIR)/09_route.odb
-	$(call stamp,flow/final.tcl $(FLOW_DIR)/09_route.odb $(KIT),$(FILL_CELLS))
+# The final stage takes the routed block through the ECO stage
+$(FLOW_DIR)/10_final.stamp: FORCE | $(FLOW_DIR)/09_eco.odb
+	$(call stamp,flow/final.tcl $(FLOW_DIR)/09_eco.odb $(KIT),$(FILL_CELLS))
 
 $(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/10_final.stamp
 	$(call run,final,10_final)

@@ -1,20 +1,12 @@
 Post-route ECO
 ==============
 
-The ECO stage (``make eco``, ``flow/eco.tcl``, ``flow/eco.mk``) takes the
-routed block ``09_route.odb`` and writes ``09_eco.odb``, which the final
-stage then fills. It retunes the scheduled clock branches, repairs hold in
-both modes, setup and the electrical limits, and routes the touched nets
-again. We ran it on a copy of the reference build (``build/flow``, commit
-d6414bb's flow) in ``build/eco/flow`` with 4 threads::
-
-   make -f Makefile -f flow/eco.mk -o build/eco/flow/09_route.odb eco \
-     FLOW_DIR=build/eco/flow THREADS=4 ROUTE_THREADS=4
-
-``-o`` keeps make from rebuilding the earlier stages, whose scripts other
-work had changed in the tree. The skew schedule as read had the fast values
--0.41 ns (macros) and +0.41 ns (lanes); the slow values were -0.90 and
-+0.90 ns.
+The ECO stage (``flow/eco.tcl``, ``flow/eco.mk``) takes the routed block
+``09_route.odb`` and writes ``09_eco.odb``, which the final stage reads for
+fill. It runs on every build, between routing and the final stage, so that
+``make gds`` and ``make signoff`` go through it. It retunes the scheduled
+clock branches, repairs hold in both modes, setup and the electrical limits,
+and routes again only the nets that it touched.
 
 The stage
 ---------
@@ -29,310 +21,276 @@ Each step is an OpenROAD session of its own:
      - what it does
    * - report, before
      - one a session
-     - func and shift at slow and at fast on ``09_route.odb``
+     - func and shift at slow and at fast on ``09_route.odb``, each with
+       its verdict (next section)
+   * - parasitics
+     - slow and fast
+     - extraction of ``09_route.odb``, SPEF for each corner, no database
+       written
    * - func
      - slow and fast
      - clock ECO, ``repair_design``, drivers sized up, ``repair_timing
        -setup``, ``repair_timing -hold``, legalization
+   * - parasitics
+     - slow and fast
+     - extraction of ``09_eco_func.odb``
    * - shift
      - slow and fast
      - ``repair_timing -hold`` in shift mode, global route of the nets
        without wires, detailed route, antenna repair
    * - report, after
      - one a session
-     - func and shift at slow and at fast on ``09_eco.odb``
+     - func and shift at slow and at fast on the routed result, which
+       becomes ``09_eco.odb`` only if none of them needs anything
 
-- Parasitics are extracted by OpenRCX with the kit's rules
-  (``IHP_rcx_patterns.rules``), with the capacitance scaled by 1.12 at slow
-  and 0.88 at fast as sign-off does. Nets without wires take the placement
-  estimate. The before-figures equal sign-off's on the reference build
-  (table below).
-- The shift SDC cannot be laid over the functional one in a session (the
-  functional false paths to the synchronizers would stay), and a session
-  with both as modes timed shift hold at -2.03 ns where sign-off has
-  -0.758. The shift repair therefore has a session of its own, which also
-  routes.
+- Parasitics are extracted by OpenRCX with the kit's rules, with the
+  capacitance scaled by 1.12 at slow and 0.88 at fast as sign-off does.
+  Nets without wires take the placement estimate.
+- Only the report and parasitics sessions extract. The repair sessions read
+  their SPEF (section DRT-1010).
 - Unchanged cells are LOCKED around each ``detailed_placement``. Every net
   whose pins changed, or whose cells are new, resized or moved, loses its
-  wires (``odb::dbWire_destroy``). The functional session writes
-  ``09_eco_func.odb`` with those nets unrouted. Before each detailed route
-  the shift session runs a full ``global_route``, which routes every net
-  without wires, and only those, and leaves the routed nets' wires and
-  guides alone (next section).
-- Without ``-allow_congestion`` any overflow left stops the stage
-  (GRT-0116). Router markers, or a net still without wires after detailed
-  routing, stop it too.
+  wires. A full ``global_route`` then routes every net without wires, and
+  only those, before the detailed route.
+- The stage stops on any global-route overflow (GRT-0116), router marker,
+  net left without wires, or a wire in extraction order before the detailed
+  route. It also stops when an after-report still needs anything.
+- The ``lane_d`` outputs are left alone in the functional session, which
+  loads two corners and then misjudges the forwarded clock. Their hold is
+  judged by the one-corner report sessions.
 
-Clock ECO
----------
+When the block needs an ECO
+---------------------------
 
-The offsets are measured as ``scripts/check_skew_schedule.tcl`` measures
-them: clock arrival midway between early and late, less the mean of the
-registers that drive the macro pins, or less the forwarded clock. With two
-corners loaded, the forwarded clock is taken at the output of its port
-buffer beside the pin (0.001 ns from the port); the report steps load one
-corner and take the port itself.
+A build needs the ECO when one of the before-reports (one mode and one
+corner each, on extracted routes) shows any of these:
 
-- ``A_CLK``: each pin's delay cell from the clock-tree stage and its pair
-  buffer are tried as each master of their kind, or the delay cell is taken
-  out, one change at a time, keeping the change that brings the pair
-  nearest plan at both corners.
-- ``B_CLK``: the read registers' branch gets delay cells in front of it so
-  that the latest ``B_CLK`` is on plan, then pins still earlier than plan
-  get cells of their own, and the same search runs over all of them.
-- Lane registers: the same search over their delay cells.
-- Cells far apart on a long wire (``buf_16@600``) are left out: before
-  routing, such a wire is estimated at 0.10 ns where its extracted delay is
-  0.25 ns at slow.
+- a skew-schedule offset more than 0.1 ns from its plan at that corner (the
+  band of the schedule check),
+- a hold slack below zero,
+- a setup slack below zero.
 
-First full run
---------------
+Each report ends with one ``needed:`` line per need, or ``needed:
+nothing``. A report without that line stops the stage. When no report needs
+anything, ``09_eco.odb`` is a copy of ``09_route.odb`` and
+``reports/09_eco.rpt`` says so. Otherwise the needs go to
+``reports/09_eco_needs.txt`` and the repair steps run.
 
-The first run of the stage (``build/eco/round1``, the sign-off in
-``build/eco/signoff``) repaired hold at a margin of 0.03 ns and had no
-driver sizing. Its own reports after the route equal sign-off's on the same
-database to the picosecond: setup +0.099 ns at slow, hold -0.006 ns at fast
-in both modes.
+The same verdicts judge the after-reports. The gate was seen to fail on
+release 1.1's before-reports given as after-reports (``eco: needs left
+after the ECO``, 10 lines), and on a set with one verdict line removed
+(``no verdict in 09_eco_after_shift_fast.rpt``). It passed on the run's own
+after-reports (``build/gate_test_*.log``).
 
-.. list-table::
-   :header-rows: 1
+Earlier runs
+------------
 
-   * - figure (sign-off, ``--only parasitics,slack,clocks,electrical,routing``)
-     - reference build
-     - first run
-   * - setup, func, slow, ns
-     - -0.182 (5 endpoints)
-     - +0.099
-   * - hold, func, slow / fast, ns
-     - -0.120 / -0.099 (1 / 18)
-     - +0.151 / -0.006 (0 / 1)
-   * - hold, shift, slow / fast, ns
-     - -0.758 / -0.394
-     - +0.151 / -0.006 (0 / 2)
-   * - ``lane_d`` output hold, func, fast, ns
-     - -0.006
-     - met
-   * - pins over 300 fF, slow
-     - 16
-     - 14
-   * - pins over their slew limit, slow
-     - 1
-     - 4
-   * - hold buffers (``check-hold-buffers``)
-     - 654, 1.15% of 932,366 um2
-     - 738, 1.29% of 934,106 um2
-   * - router markers, overflow
-     - 0, 0
-     - 0, 0
-   * - open nets (sign-off ``routing``)
-     - 0
-     - 51
+The first full run of the stage (on the reference build of commit
+d6414bb's flow, old lane plan) routed with three faults, each fixed since:
 
-Three faults of the stage showed:
-
-- 51 nets were left without wires: the output nets of cells that the
-  functional session added (hold buffers, fanout buffers, delay cells). The
-  detailed router skips a net without guides without a message. The stage
-  now stops when any net is still without wires after the detailed route.
-  The cause and the repair are in the next section.
-- The detailed router stopped with DRT-1010 (non-orthogonal wire) on 45 nets
-  that no edit touched, all at off-grid macro pins, tie cells and two port
-  nets. Those nets lost their wires and were routed again, and the second
-  attempt passed (section DRT-1010).
+- 51 nets were left without wires, the outputs of cells that the
+  functional session added. The detailed router skips a net without guides
+  without a message. A full ``global_route`` now guides every net without
+  wires, and the stage stops on any net still without wires.
 - Hold repaired to 0.03 ns on extracted routes came back at -0.006 ns after
-  rerouting (slack moved by up to 0.036 ns), and ``repair_design`` left 14
-  of the 16 capacitance pins, since it judges the nets it buffers on
-  placement estimates. The margin is now 0.06 ns, and drivers still over
-  their limits are sized up one step, or buffered at the largest size. In
-  the second run's functional session that sized 17 drivers, added 85 hold
-  buffers, and left no pin over its slew or capacitance limit and no hold
-  miss but the four ``lane_d`` outputs, which two corners in one session
-  misjudge (they are not repaired there). No routed result of the second
-  run exists.
+  the nets were routed again (slack moved by up to 0.036 ns). The margin is
+  now 0.06 ns.
+- ``repair_design`` left 14 of 16 pins over 300 fF, since it judges the
+  nets it buffers on placement estimates. Drivers still over their limits
+  are now sized up one step, or buffered at the largest size.
 
-Nets without guides
--------------------
-
-Runs of the shift session after the first run, all with 4 threads on
-``build/eco/flow``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - how
-     - route step
-     - result
-   * - 2
-     - stage (make)
-     - incremental global route, one pin of each net without wires
-       reconnected
-     - 84 nets without wires, stage stops (log
-       ``build/eco/flow/logs/09_eco_shift_shift.log`` of 14:56, database
-       ``09_eco_unrouted.odb``)
-   * - 3
-     - stage (make)
-     - full global route before each detailed route
-     - 381 nets guided; DRT-1010 in three attempts, stage stops
-       (``build/eco/shift_guides_only.log``)
-   * - 4
-     - stage (make)
-     - as 3, and every net with an extended wire point unrouted first
-     - 361,970 markers after the first iteration, stopped
-       (``build/eco/shift_extended_unrouted.log``)
-   * - 5
-     - shift step alone on run 4's ``09_eco_func.odb``
-     - as 3, eight attempts
-     - DRT-1010 in four attempts, stopped
-       (``build/eco/shift_guides_retry.log``)
-   * - 6
-     - as 5
-     - full global route once, the named nets keep their guides
-     - DRT-1010 in three attempts, stopped
-       (``build/eco/shift_guides_kept.log``)
-   * - 7
-     - as 5
-     - as 6, the named nets' wires taken off inside an incremental global
-       route
-     - second attempt routed with 0 markers after 45 nets named; first
-       antenna round 47 diodes, 101 nets guided, 0 markers; second round
-       6 diodes, 19 nets, still routing at the time of writing (``build/eco/flow/logs/09_eco_shift_shift.log``)
-
-The functional session of runs 3 and 4 took 180 and 170 s and ended as the
-first run's (102 nets touched in the shift session, 7 shift hold buffers).
-
-Run 2 stopped on the stage's own check: 84 nets without wires after the detailed route, none of them
-with a guide. None of them is local: 58 are hold-buffer outputs (HPWL 3 to
-105 um), 15 fanout-buffer outputs (17 to 1,552 um), 9 delay-cell outputs of
-the clock ECO, one sized driver's net. All of them come from the functional
-session, which writes its database without a global route.
-
-- ``global_route -end_incremental`` reroutes a dirty net only when the
-  on-grid positions of its pins differ from those saved when it became
-  dirty (``GlobalRouter::updateDirtyNets``, ``pinPositionsChanged``). A net
-  that already stands in the database when ``-start_incremental`` builds
-  the router's netlist, and whose cells do not move, is therefore never
-  routed, and disconnecting and connecting one of its pins changes nothing.
-  Nets of the functional session got guides only where the shift session
-  moved one of their cells.
-- A full ``global_route`` routes every net without wires and only those
-  (nets with wires are left out of FastRoute's netlist), and it replaces
-  guides only for the nets it routes. On the stopped database
-  (``09_eco_unrouted.odb``) it routed the 84 nets in 2 s with no overflow,
-  and all 84 then had guides.
-- The shift session therefore runs a full ``global_route`` before the
-  detailed route and before each antenna round's, and no incremental
-  session at all. The check for nets
-  without wires after the detailed route stays; run 2 is its
-  failing case.
-- The full global route does not count the routed nets' wires as usage
-  (Metal2 at 0.54% on that database), so its guides suit a few hundred nets
-  but not thousands (below).
+Runs 2 to 7 stopped in the detailed route on DRT-1010 (next section).
 
 DRT-1010
 --------
 
-The detailed router stops with DRT-1010 (non-orthogonal wire) on nets that
-no edit touched, at the die edge's ports and off-grid pins. The segment it
-names joins points of two different paths of the net's wire, for example
-``net489``: a Metal2 path ending on an extended point, and a second path
-that ends where the first begins. It names one net for each worker and then
-stops the whole run, about 3.5 minutes in (2 of them pin access).
+Runs 3 to 7 of the shift session stopped in the detailed route on DRT-1010
+(non-orthogonal wire) on nets that no edit touched, and the first run and
+run 7 got past it only on a retry::
 
-- With guides for every net (run 3, 381 nets without wires), three
-  attempts named 45, 44 and 43 different nets; the stage gave up after the
-  third. The first run's second attempt had passed after 45.
-- All 132 named nets have an extended point (``POINT_EXT``) in their wire
-  in ``09_route.odb``, but so do 2,748 nets. Taking the wires off all of
-  them (run 4, 3,085 nets to route) left 361,970 markers after the
-  router's first iteration (133,441 Metal3 shorts, 108,776 Metal2 minimum
-  areas), since the full global route's guides ignore the wires around
-  them. We stopped that run. Neither ``POINT_EXT`` at a path's end before a
-  new path (1,543 nets) nor an extended path meeting a perpendicular one
-  end to end (1,054 nets) covers the 132.
-- Keeping the named nets' guides and routing only their wires again (run
-  6) named 45, 44 and 43 other nets, as before.
-- The first run had taken the named nets' wires off inside
-  ``global_route -start_incremental`` and ``-end_incremental``, and its
-  second attempt passed. Run 7 does the same (the incremental route itself
-  reroutes none of them, their pins do not move), and its second attempt
-  routed to the end: 13,825 markers after the first iteration, 0 after the
-  last, with the 426 nets guided by the full global route. We have not shown
-  which part of the incremental route matters; ``-end_incremental`` asks
-  the detailed router to update pin access, which is our guess.
-- The stage allows eight attempts.
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(209.76, 335.58)
+   end=(211.68, 344.11), layer Metal2 on net net489
 
-Reach of the B_CLK chains
--------------------------
+Cause:
 
-On the reference build the ``B_CLK`` offsets are -0.321 to -0.522 ns at
-slow and -0.054 to -0.197 ns at fast. To bring bank 0 to the plan the read
-registers must move 0.579 ns later at slow and 0.356 ns at fast, a ratio of
-0.61, while the delay cells keep 0.37 to 0.45 of their slow delay at fast
-in place (``dlygate4sd3`` 0.631 / 0.278 ns, ``dlygate4sd2`` 0.343 / 0.151,
-``buf_2`` 0.123 / 0.055, the added cells together 0.683 / 0.255). Within the
-100 ps band, bank 0 needs at most 0.679 ns at slow and at least 0.256 ns at
-fast, and bank 1, which shares the read registers, at most 0.643 ns at
-slow, so a common chain must keep at least 0.40 of its delay at fast. Only
-a chain right at the band's edges meets every ``B_CLK`` pin at both
-corners; the search settled 0.01 to 0.12 ns outside it at fast before the
-route, and the route then moved the offsets by about 0.06 ns. A
-wire-dominated element keeps more at fast (``buf_16`` over 600 um of
-extracted wire: 0.251 / 0.125 ns), but its delay is known only after
-routing.
+- ``extract_parasitics`` first runs ``odb::orderWires`` on the block,
+  which re-encodes every net's wire as long paths in connection order and
+  flags the net as wire-ordered. The functional session extracted and then
+  wrote ``09_eco_func.odb`` (47,406 nets flagged in run 5's, against 0 in
+  ``09_route.odb``).
+- ``net489`` in ``09_route.odb`` is three one-segment paths. After
+  extraction it is one path: Metal1 point, ``Via1_XY``, point (211.68,
+  335.58), extended point (211.68, 344.11). The router's reader checks for
+  a bend only when the next point is a plain point, so it joins the point
+  before the via and the extended point into one diagonal segment.
+- The router stops on the first such segment in each worker, so each
+  attempt named about 45 other nets. Routing the named nets again never
+  reached the rest.
 
-Offsets after the first run
----------------------------
-
-From the stage's after-reports on the first run's ``09_eco.odb``, one corner
-a session, extracted routes (``build/eco/round1/09_eco_after_func_*.rpt``).
-The skew-schedule check could not judge this database: sign-off's SPEF
-leaves the 51 open nets unannotated, and the check stops on that.
+Approaches:
 
 .. list-table::
    :header-rows: 1
 
-   * - offset, ns
-     - plan slow / fast
-     - reference slow / fast
-     - first run slow / fast
-   * - ``A_CLK``, banks 0 to 3
-     - -0.90 / -0.41
-     - -0.832 to -0.922 / -0.331 to -0.386
-     - -0.873 to -0.950 / -0.329 to -0.391
-   * - ``B_CLK``, banks 0 to 3
-     - -0.90 / -0.41
-     - -0.321 to -0.522 / -0.054 to -0.197
-     - -0.989 to -1.063 / -0.347 to -0.392
-   * - lane registers
-     - +0.90 / +0.41
-     - +0.819 / +0.367
-     - +0.973 / +0.411
+   * - approach
+     - result
+   * - A. Retry: the named nets' wires taken off inside ``global_route
+       -start_incremental`` and ``-end_incremental`` (earlier runs 3 to 7)
+     - stopped on DRT-1010 in every run but one, whose second attempt
+       routed; no cause known then
+   * - Control: ``09_route.odb``, global route and detailed route in one
+       session, with and without ``extract_parasitics`` first
+       (``build/drt1010``)
+     - without extraction 0 DRT-1010, 0 markers after 4 min 12 s; with it
+       47 DRT-1010 lines, stopped
+   * - C. Extraction in sessions that write no database; the repair
+       sessions read their SPEF, and the shift session stops before the
+       route if any net is flagged wire-ordered
+     - routed with 0 markers (next section)
 
-Every ``A_CLK`` and lane offset is within 100 ps of plan at both corners,
-and every ``B_CLK`` offset at fast. At slow, ``B_CLK`` of bank 0 (-1.063 ns)
-and bank 3 (-1.015 ns) are outside by 0.163 and 0.115 ns: the search left
-them -1.004 and -0.948 ns on estimated new wires, and the route moved them
-by about 0.06 ns.
+Approach B (the changed nets routed from DEF in a scratch session) was not
+tried, since C removes the cause. The wire-order check was seen to fail on
+the functional database of run 5, which had been written after extraction.
+The shift step stopped 2 minutes in, before the route
+(``build/guard_test.log``)::
 
-Run times
----------
+   Error: eco.tcl, 706 47356 nets carry wires in extraction order: _00000_ ...
 
-With 4 threads: the before- and after-reports 18 to 31 s each, the
-functional session 124 to 180 s, the shift session with the route 1,595 s
-in the first run (about 4 minutes of it for the detailed route that stops
-on DRT-1010, and two antenna rounds). In the later runs the shift session
-took about 2 minutes up to the global route, the full global route a few
-seconds, and each detailed-route attempt that stops on DRT-1010 about 3.5
-minutes, 2 of them pin access.
+Release 1.1 under the new lane plan
+-----------------------------------
+
+We ran the stage on a copy of release 1.1's build (commit c378ecd, with the
+new shift constraints and the lane plan of +1.12 ns at slow and +0.515 ns
+at fast), 4 threads::
+
+   make -o build/flow/09_route.odb final gds FLOW_DIR=build/flow \
+     THREADS=4 ROUTE_THREADS=4
+
+Its ten needs were the four lane offsets at each corner (-0.223 ns from
+plan at slow, -0.125 ns at fast) and shift-mode hold under the new shift
+constraints (-0.161 ns on 5 endpoints at slow, -0.163 ns on 7 at fast).
+
+- Func session: two ``buf_2`` added in front of the lane registers and
+  then swapped to ``buf_8``; one macro pair buffer of the write clocks
+  (``buf_8`` to ``buf_4``) and a buffer of the read registers' branch
+  (``buf_2`` to ``buf_4``) swapped; 8 buffers from ``repair_design``, 27
+  hold buffers; 75 nets touched, 38 of them with wires.
+- Shift session: 17 hold buffers, 34 nets touched; 109 nets without wires
+  guided, no overflow; detailed route 301 markers after the first
+  iteration, 0 after the fifth; one antenna round (1 net, 3 diodes, 9 nets
+  guided), 0 markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (stage reports, one corner a session)
+     - before
+     - after
+   * - lane offsets, slow / fast, ns
+     - +0.897 / +0.390
+     - +1.126 / +0.482
+   * - ``A_CLK`` offsets, slow / fast, ns
+     - -0.946 to -0.875 / -0.388 to -0.364
+     - -0.921 to -0.875 / -0.380 to -0.364
+   * - ``B_CLK`` offsets, slow / fast, ns
+     - -0.885 to -0.863 / -0.383 to -0.364
+     - -0.942 to -0.920 / -0.412 to -0.393
+   * - func setup, slow, ns
+     - +0.820
+     - +0.821
+   * - func hold, slow / fast, ns
+     - +0.164 / +0.019
+     - +0.192 / +0.063
+   * - shift hold, slow / fast, ns
+     - -0.161 / -0.163
+     - +0.192 / +0.040
+   * - pins over slew or capacitance limits
+     - 0
+     - 0
+
+We ran it twice. The second run, after a fix that put each report's path
+listing back into the report file, wrote the same ``09_eco.odb`` byte for
+byte, and its reports gave the same figures.
+
+Run times: reports 19 to 29 s each, parasitics 14 to 18 s, func 118 and
+125 s, shift with route and antennas 618 and 627 s, final and GDS 5 s each.
+The logs are ``build/flow/logs/09_eco_*.log`` and the reports
+``build/flow/reports/09_eco_*``.
+
+A block that needs nothing
+--------------------------
+
+Two routed blocks needed nothing in any report. On each the stage ran the
+four report sessions only (about 90 s) and wrote ``09_eco.odb`` as a
+byte-for-byte copy of ``09_route.odb`` (``cmp``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed block
+     - lane offsets, slow / fast, ns
+     - worst hold, func / shift, ns
+   * - the ECO result above as input (``build/flow_clean``)
+     - +1.126 / +0.482
+     - +0.063 / +0.040
+   * - a routed block built with the new lane plan (``build/flow_a``)
+     - +1.179 / +0.511
+     - +0.032 / +0.032
+
+Sign-off
+--------
+
+On the final database of that run, 4 jobs::
+
+   signoff run signoff/gridiron_zse.toml -D flow=build/flow \
+     --only parasitics,slack,clocks,electrical,routing -j 4 --out build/signoff_eco
+
+All five groups passed (log ``build/signoff_eco.log``). ``make
+check-skew-schedule`` on sign-off's SPEF gave every offset within 0.1 ns of
+plan at both corners, equal to the stage's after-reports to the picosecond
+(``build/check_skew_schedule_eco.log``). ``make check-hold-buffers``
+counted 531 hold buffers, 0.92% of 938,250 um2 of standard-cell area (487
+and 0.85% before the ECO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off
+     - stage report
+   * - setup, func, slow, ns
+     - +0.821
+     - +0.821
+   * - hold, func, slow / fast, ns
+     - +0.192 / +0.063
+     - +0.192 / +0.063
+   * - ``lane_d`` output hold, func, fast, ns
+     - +0.090
+     - (in the hold figure)
+   * - hold, shift, slow / fast, ns
+     - +0.192 / +0.063
+     - +0.192 / +0.040
+   * - setup, shift, slow, ns
+     - +15.037
+     - +15.173
+   * - router markers, open nets
+     - 0, 0
+     - 0, 0
+
+The shift figures differ between sign-off and the stage's shift-mode
+session at fast (hold) and at slow (setup). The stage is the stricter on
+hold, and we have not traced the difference.
 
 Open
 ----
 
-- DRT-1010 on untouched nets (above): one retry inside an incremental
-  global route got past it once (run 7), without a known cause. No routed
-  ``09_eco.odb`` with every net routed has been judged by sign-off yet.
-- ``B_CLK`` at slow for banks 0 and 3, and the plan's reach for ``B_CLK``
-  (above).
-- Not judged on the ECO output: DRC, LVS, antenna by the kit's deck, power,
-  and the own checks but the skew schedule.
+- The offsets after the route differ from the functional session's
+  estimates by up to 0.016 ns at slow and 0.008 ns at fast on the lanes.
+  The search aims at the plan, not at the middle of the band.
+- ``A_CLK`` of bank 0 sits at -0.364 ns at fast against -0.41 ns of plan,
+  inside the band but not improved by the swap search.
+- The search runs on every build that needs anything, so a hold miss alone
+  also retunes branches that were within their band.
+- Not judged on the ECO output here: DRC, LVS, antennas by the kit's deck,
+  power, and the project's own checks but the skew schedule and the hold
+  buffers.
