@@ -76,7 +76,7 @@ $(FLOW_DIR)/04_pdn.odb: $(FLOW_DIR)/04_pdn.stamp
 
 # PLACEMENT
 $(FLOW_DIR)/05_place.stamp: FORCE | $(FLOW_DIR)/04_pdn.odb
-	$(call stamp,flow/place.tcl $(FLOW_DIR)/04_pdn.odb $(FUNC_SDC) $(KIT) flow/rc.tcl,$(PLACE_DENSITY) $(PLACE_PADDING) $(TIMING_DRIVEN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call stamp,flow/place.tcl flow/spares.tcl $(FLOW_DIR)/04_pdn.odb $(FUNC_SDC) $(KIT) flow/rc.tcl,$(PLACE_DENSITY) $(PLACE_PADDING) $(TIMING_DRIVEN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SPARE_CLUSTERS) $(SPARE_CELLS) $(SPARE_TIE) $(SPARE_TIE_FANOUT) $(SPARE_DENSITY) $(SPARE_REACH))
 
 $(FLOW_DIR)/05_place.odb: $(FLOW_DIR)/05_place.stamp
 	$(call run,place,05_place)

@@ -14,6 +14,10 @@ set timing_driven [expr {$::env(TIMING_DRIVEN) ? "-timing_driven" : ""}]
 global_placement -density $::env(PLACE_DENSITY) {*}$timing_driven \
   -pad_left $::env(PLACE_PADDING) -pad_right $::env(PLACE_PADDING)
 
+# SPARE CELLS
+# Placed beside their units now, and legalized with the rest below
+source flow/spares.tcl
+
 # PORT BUFFERS
 # A buffer between each port and its logic, placed at the pin. The clock tree
 # stage buffers the clock ports, the forwarded clock and the lanes, and
@@ -70,6 +74,7 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+write_spare_report $out/reports/05_spares.txt
 
 # CHECKS
 # Every supply pin of the new cells is on its net, and each supply net is one grid

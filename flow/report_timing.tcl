@@ -28,9 +28,13 @@ source flow/rc.tcl
 estimate_parasitics [expr {$placed ? "-placement" : "-global_routing"}]
 
 # Unconstrained endpoints, unclocked registers and loops. Scan pins that the
-# chains have not reached yet, the forwarded clock's own port and endpoints
-# that only a set_max_delay bounds (OpenSTA lists those too) are left out.
+# chains have not reached yet, the forwarded clock's own port, endpoints
+# that only a set_max_delay bounds (OpenSTA lists those too) and the spare
+# flops' clock pins, which are tied low, are left out.
 proc excused {name} {
+  if {[string match spare_*/CLK $name]} {
+    return 1
+  }
   set pin [sta::find_pin $name]
   if {$pin ne "NULL"} {
     if {[get_nets -quiet -of_objects $pin] in {"" NULL}} {

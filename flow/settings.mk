@@ -61,6 +61,27 @@ PLACE_DENSITY = 0.60
 # Sites left free beside each cell in global placement, for pin access
 PLACE_PADDING = 1
 TIMING_DRIVEN = 1
+# Spare cells for metal-only changes, inserted after global placement. Each
+# cluster sits beside one unit, at the centroid of the cells under the
+# unit's names (a name after ! is left out). The mask registers sit with the
+# captures, so the APB cluster follows the rest of the APB logic.
+SPARE_CLUSTERS = $(foreach bank,0 1 2 3,bank$(bank)_front:banks[$(bank)].bank.capture,banks[$(bank)].bank.segment,banks[$(bank)].bank.merger \
+  bank$(bank)_writer:banks[$(bank)].bank.writer) readout:bank_mux,lanes apb:apb_front,apb_regs,!apb_regs.mask
+# Kind, master and count in each cluster. Gates drive 2, so that one can
+# drive a few hundred um of new wire; the flop is the scan flop of the netlist.
+SPARE_CELLS = inverter sg13g2_inv_2 10 nand2 sg13g2_nand2_2 10 nor2 sg13g2_nor2_2 10 mux2 sg13g2_mux2_2 4 \
+  buffer sg13g2_buf_2 6 flop sg13g2_sdfrbpq_1 7
+# Every spare input, the flop's clock and reset too, is tied low, at most
+# eight pins a tie cell as the kit's fanout limit allows
+SPARE_TIE = sg13g2_tielo
+SPARE_TIE_FANOUT = 8
+# Share of a cluster's box that its cells take before legalization, and the
+# farthest a spare may lie from its unit's centroid, in um: bank 3's front
+# end has its centroid over the notch.
+SPARE_DENSITY = 0.15
+SPARE_REACH = 200
+
+export SPARE_CLUSTERS SPARE_CELLS SPARE_TIE SPARE_TIE_FANOUT SPARE_DENSITY SPARE_REACH
 
 # TIMING REPORT
 REPORT_PATHS = 10

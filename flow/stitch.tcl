@@ -84,10 +84,14 @@ proc drives_port {inst pattern} {
   return 0
 }
 
+# Spare flops stay out of the chains, with their clock and scan pins tied
 set flops {}
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master in $::env(SCAN_FLOPS)} {
+  if {[string match spare_* [$inst getName]]} {
+    incr spares [expr {$master in $::env(SCAN_FLOPS)}]
+  } elseif {$master in $::env(SCAN_FLOPS)} {
     lappend flops $inst
   } elseif {[string match sg13g2_df* $master] || [string match sg13g2_sdf* $master]} {
     error "[$inst getName] is a $master, not one of $::env(SCAN_FLOPS)"
@@ -100,6 +104,7 @@ foreach inst $flops {
 foreach domain [lsort [array names members]] {
   puts "domain $domain: [llength $members($domain)] scan flops"
 }
+puts "spare flops left out: $spares"
 
 # SYNCHRONIZER PAIRS
 # Each synchronizer's second stage follows its first in the chain, so that a

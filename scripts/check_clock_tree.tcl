@@ -57,6 +57,10 @@ foreach entry [read_skew_schedule $::env(SKEW_SCHEDULE)] {
 set sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set clocks [get_property $pin clocks]
+  # Spare flops have their clock pin tied low
+  if {![llength $clocks] && [string match spare_*/CLK [get_full_name $pin]]} {
+    continue
+  }
   if {[llength $clocks] != 1} {
     verdict 0 "[get_full_name $pin]: reached by [llength $clocks] clocks"
     continue

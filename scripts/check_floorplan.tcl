@@ -53,19 +53,23 @@ proc area {corners} {
   return [expr {abs($twice) / 2.0 / ($::units * $::units)}]
 }
 
+# Spare cells are counted apart from the logic
 proc instance_area {target} {
   set cells 0.0
   set macros 0.0
+  set spares 0.0
   foreach inst [$target getInsts] {
     set master [$inst getMaster]
     set size [expr {double([$master getWidth]) * [$master getHeight] / ($::units * $::units)}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $size}]
+    } elseif {[string match spare_* [$inst getName]]} {
+      set spares [expr {$spares + $size}]
     } elseif {![string match *fill* [$master getName]] && ![string match *decap* [$master getName]]} {
       set cells [expr {$cells + $size}]
     }
   }
-  return [list $cells $macros]
+  return [list $cells $macros $spares]
 }
 
 # OUTLINE
@@ -132,9 +136,9 @@ set start_core [area [points [$start_block getCoreAreaPolygon]]]
 set starting [expr {100.0 * ($start_cells + $start_macros) / $start_core}]
 verdict utilization [expr {$::env(CORE_UTILIZATION) == 52 && abs($starting - 52.0) <= 0.5 && abs($start_core - $core_area) < 1.0}] \
   [format "%.2f%% of the %.0f um2 L-shaped core at the floorplan (52%% wanted)" $starting $core_area]
-lassign [instance_area $block] cell_area macro_area
-puts [format "      %-22s %.2f%% placed (cells %.0f um2, macros %.0f um2)" "" \
-  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area]
+lassign [instance_area $block] cell_area macro_area spare_area
+puts [format "      %-22s %.2f%% placed (cells %.0f um2, spare cells %.0f um2, macros %.0f um2)" "" \
+  [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}] $cell_area $spare_area $macro_area]
 
 # NOTCH
 # A routed wire's getBBox returns a std::optional, which Tcl cannot read, so
@@ -408,15 +412,18 @@ verdict tm2_spacing [expr {[llength $straps] && ![llength $close]}] \
 # SCAN
 set plain 0
 set scan 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_sdf* $master]} {
+  if {[string match sg13g2_sdf* $master] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match sg13g2_sdf* $master]} {
     incr scan
   } elseif {[string match sg13g2_df* $master]} {
     incr plain
   }
 }
-verdict scan_flops [expr {$scan > 0 && $plain == 0}] "$scan scan flops, $plain plain flops"
+verdict scan_flops [expr {$scan > 0 && $plain == 0}] "$scan scan flops, $plain plain flops, $spare_flops spare flops apart"
 
 # CHAINS
 # A chain runs from scan_in[i] through SCD and Q pins, lockup latches and
@@ -560,6 +567,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
       lappend faults "chain $chain reaches [$object getName] a second time"
       break
     }
+    if {[string match spare_* [$object getName]]} {
+      lappend faults "chain $chain takes spare [$object getName]"
+    }
     set seen($object) 1
     if {$kind eq "latch"} {
       set clock [clock_port [net_of $object GATE_N]]
@@ -639,7 +649,7 @@ set enables 0
 set stray_enables 0
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm SCE]
-  if {$iterm eq "NULL"} {
+  if {$iterm eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   incr enables
@@ -672,6 +682,192 @@ if {$stitched} {
   verdict scan_chains [expr {$total == 0}] \
     "not stitched yet, as the flow settings say; chain lengths $lengths"
 }
+
+# SPARE CELLS
+# Each cluster holds the settings' cells by kind and master, lies within
+# reach of its unit's centroid, and has every input tied by one of its own
+# tie cells and every output open. Nothing of a spare joins a clock or a
+# chain. Gates and ties are dont_touch, flops are left free.
+proc under {name prefixes} {
+  foreach prefix $prefixes {
+    if {[string equal -length [string length $prefix] $prefix $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc signal_terms {inst io} {
+  return [lmap iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    expr {[$mterm getIoType] eq $io && [$mterm getSigType] ni {POWER GROUND} ? $iterm : [continue]}
+  }]
+}
+
+set spare_kinds {}
+foreach {kind master count} $::env(SPARE_CELLS) {
+  dict set spare_kinds $kind [list $master $count]
+}
+set clusters {}
+foreach entry $::env(SPARE_CLUSTERS) {
+  lassign [split $entry :] cluster names
+  dict set clusters $cluster $names
+}
+set pattern "^spare_(.+)_([join [concat [dict keys $spare_kinds] tie] |])_(\\d+)\$"
+array unset spare_members
+set spare_faults {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  if {![regexp $pattern $name -> cluster kind index] || ![dict exists $clusters $cluster]} {
+    lappend spare_faults "$name names no cluster and kind"
+    continue
+  }
+  lappend spare_members($cluster) [list $kind $inst]
+}
+
+# Centroid of each unit, over the instances under its names
+array unset unit_sum
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  dict for {cluster names} $clusters {
+    set included {}
+    set excluded {}
+    foreach item [split $names ,] {
+      if {[string index $item 0] eq "!"} {
+        lappend excluded [string range $item 1 end]
+      } else {
+        lappend included $item
+      }
+    }
+    if {[under $name $included] && ![under $name $excluded]} {
+      set bounds [$inst getBBox]
+      lassign [expr {[info exists unit_sum($cluster)] ? $unit_sum($cluster) : {0 0 0}}] sx sy count
+      set unit_sum($cluster) [list [expr {$sx + ([$bounds xMin] + [$bounds xMax]) / 2.0}] \
+                                [expr {$sy + ([$bounds yMin] + [$bounds yMax]) / 2.0}] [incr count]]
+    }
+  }
+}
+
+set reach_limit [expr {$::env(SPARE_REACH) * $units}]
+set count_faults {}
+set place_faults {}
+set tie_faults {}
+set spare_total 0
+set spare_total_area 0.0
+set farthest 0.0
+dict for {cluster names} $clusters {
+  set members [expr {[info exists spare_members($cluster)] ? $spare_members($cluster) : {}}]
+  if {![info exists unit_sum($cluster)]} {
+    lappend place_faults "no instance under $names for cluster $cluster"
+    continue
+  }
+  lassign $unit_sum($cluster) sx sy count
+  set unit_x [expr {$sx / $count}]
+  set unit_y [expr {$sy / $count}]
+
+  # Cells by kind and master
+  set found {}
+  foreach member $members {
+    lassign $member kind inst
+    dict lappend found $kind $inst
+  }
+  dict for {kind wanted} $spare_kinds {
+    lassign $wanted master count
+    set insts [expr {[dict exists $found $kind] ? [dict get $found $kind] : {}}]
+    set masters [lsort -unique [lmap inst $insts { [$inst getMaster] getName }]]
+    if {[llength $insts] != $count || ([llength $insts] && $masters ne $master)} {
+      lappend count_faults "$cluster has [llength $insts] $kind ($masters), not $count $master"
+    }
+  }
+
+  # Place, area and bounding box
+  set area 0.0
+  set reach 0.0
+  set box {}
+  foreach member $members {
+    set inst [lindex $member 1]
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($units * $units)}]
+    set cell [box [$inst getBBox]]
+    lassign $cell x0 y0 x1 y1
+    set reach [expr {max($reach, hypot(($x0 + $x1) / 2.0 - $unit_x, ($y0 + $y1) / 2.0 - $unit_y))}]
+    set box [expr {[llength $box] ? [list [expr {min([lindex $box 0], $x0)}] [expr {min([lindex $box 1], $y0)}] \
+                                           [expr {max([lindex $box 2], $x1)}] [expr {max([lindex $box 3], $y1)}]] : $cell}]
+    if {![$inst isPlaced]} {
+      lappend place_faults "[$inst getName] is not placed"
+    }
+  }
+  if {$reach > $reach_limit} {
+    lappend place_faults [format "%s reaches %.1f um from its unit's centroid" $cluster [um $reach]]
+  }
+  set farthest [expr {max($farthest, $reach)}]
+  incr spare_total [llength $members]
+  set spare_total_area [expr {$spare_total_area + $area}]
+  if {[llength $box]} {
+    puts [format "      %-22s %-13s %3d cells %7.1f um2, (%.1f, %.1f) to (%.1f, %.1f) um, %.1f um from (%.1f, %.1f)" "" \
+      $cluster [llength $members] $area {*}[lmap value $box { um $value }] [um $reach] [um $unit_x] [um $unit_y]]
+  }
+
+  # Ties, open outputs, clocks and dont_touch
+  foreach member $members {
+    lassign $member kind inst
+    set name [$inst getName]
+    if {$kind eq "tie"} {
+      set net [[lindex [signal_terms $inst OUTPUT] 0] getNet]
+      if {$net eq "NULL" || ![$inst isDoNotTouch] || ![$net isDoNotTouch]} {
+        lappend tie_faults "$name or its net is not dont_touch"
+        continue
+      }
+      set loads [lmap iterm [$net getITerms] { expr {[$iterm getInst] eq $inst ? [continue] : $iterm} }]
+      if {[llength $loads] > $::env(SPARE_TIE_FANOUT) || [llength [$net getBTerms]]} {
+        lappend tie_faults "$name drives [llength $loads] pins and [llength [$net getBTerms]] ports"
+      }
+      foreach iterm $loads {
+        if {![string match spare_${cluster}_* [[$iterm getInst] getName]]} {
+          lappend tie_faults "$name drives [[$iterm getInst] getName] outside its cluster"
+        }
+      }
+      continue
+    }
+    if {$kind eq "flop" ? [$inst isDoNotTouch] : ![$inst isDoNotTouch]} {
+      lappend tie_faults "$name is [expr {[$inst isDoNotTouch] ? "" : "not "}]dont_touch"
+    }
+    foreach iterm [signal_terms $inst INPUT] {
+      set net [$iterm getNet]
+      set ties [expr {$net eq "NULL" ? {} : [lmap driver [$net getITerms] {
+        expr {[$driver getInst] ne $inst && [regexp "^spare_${cluster}_tie_\\d+\$" [[$driver getInst] getName]] ? $driver : [continue]}
+      }]}]
+      if {[llength $ties] != 1 || [clock_port $net] ne ""} {
+        lappend tie_faults "$name/[[$iterm getMTerm] getName] is not tied by a tie cell of $cluster"
+      }
+    }
+    foreach iterm [signal_terms $inst OUTPUT] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend tie_faults "$name/[[$iterm getMTerm] getName] drives a load"
+      }
+    }
+  }
+}
+foreach cluster [array names spare_members] {
+  if {![dict exists $clusters $cluster]} {
+    lappend count_faults "cells of unknown cluster $cluster"
+  }
+}
+set count_faults [concat $spare_faults $count_faults]
+verdict spare_cells [expr {![llength $count_faults]}] \
+  [expr {[llength $count_faults] ? "[llength $count_faults] faults, first [lindex $count_faults 0]" : \
+    [format "%d clusters, %d cells, %.1f um2 (%.2f%% of the %.0f um2 of logic cells)" [dict size $clusters] $spare_total \
+       $spare_total_area [expr {100.0 * $spare_total_area / $cell_area}] $cell_area]}]
+verdict spare_places [expr {![llength $place_faults]}] \
+  [expr {[llength $place_faults] ? "[llength $place_faults] faults, first [lindex $place_faults 0]" : \
+    [format "every cell within %.1f um of its unit's centroid, limit %s" [um $farthest] $::env(SPARE_REACH)]}]
+verdict spare_ties [expr {![llength $tie_faults]}] \
+  [expr {[llength $tie_faults] ? "[llength $tie_faults] faults, first [lindex $tie_faults 0]" : \
+    "every input tied in its cluster, at most $::env(SPARE_TIE_FANOUT) pins a tie, no clock, outputs open"}]
 
 puts [expr {$failures ? "FLOORPLAN CHECK FAILED: $failures" : "FLOORPLAN CHECK PASSED"}]
 exit [expr {$failures ? 1 : 0}]

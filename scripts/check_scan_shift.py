@@ -108,7 +108,9 @@ def main():
         fail(f"chains {missing} are not in {options.chains}")
     with open(os.path.join(ROOT, options.netlist)) as handle:
         netlist = handle.read()
-    flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s", netlist, re.MULTILINE))
+    # Spare flops are on no chain, and their scan pins are tied
+    flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s+(?!spare_)\S", netlist, re.MULTILINE))
+    spares = len(re.findall(r"^\s*sg13g2_sdf\w+\s+spare_", netlist, re.MULTILINE))
     if flops != sum(lengths.values()):
         fail(f"the netlist has {flops} scan flops and the chains hold {sum(lengths.values())}")
 
@@ -157,7 +159,7 @@ def main():
     verdict = [line for line in lines if line.startswith("SCAN SHIFT")]
     if status or verdict != ["SCAN SHIFT PASS"]:
         fail(f"{options.netlist}, see {options.out}/shift.log")
-    print(f"SCAN SHIFT PASS: {options.netlist}, {flops} scan flops in {CHAINS} chains")
+    print(f"SCAN SHIFT PASS: {options.netlist}, {flops} scan flops in {CHAINS} chains, {spares} spare flops apart")
 
 
 if __name__ == "__main__":

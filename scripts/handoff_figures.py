@@ -175,6 +175,26 @@ for name in ("check_hold_buffers", "check_floorplan_final", "check_tm2", "check_
     for line in lines:
         show(name, line.strip())
 
+# SPARE CELLS
+# Counted apart from the logic cells and the scan flops
+print("SPARE CELLS")
+text = read(f"{arguments.flow}/logs/check_floorplan_final.log")
+clusters = re.findall(r"^\s+(\w+)\s+(\d+) cells\s+([\d.]+) um2, \(([\d.]+), ([\d.]+)\) to \(([\d.]+), ([\d.]+)\) um, "
+                      r"([\d.]+) um from", text, re.M)
+if not clusters:
+    missing.append("check_floorplan_final.log: no spare cluster")
+for name, cells, area, x0, y0, x1, y1, reach in clusters:
+    show(f"spare cluster {name}", f"{cells} cells, {area} um2, ({x0}, {y0}) to ({x1}, {y1}) um, {reach} um from its unit")
+spares = find(r"spare_cells\s+(\d+) clusters, (\d+) cells, ([\d.]+) um2 \(([\d.]+)% of the (\d+) um2 of logic cells\)",
+              text, "check_floorplan_final.log spare_cells", re.M)
+if spares:
+    show("spare clusters, cells, um2", f"{spares.group(1)}, {spares.group(2)}, {spares.group(3)}")
+    show("logic cells um2, spares in percent of it", f"{spares.group(5)}, {spares.group(4)}")
+flops = find(r"scan_flops\s+(\d+) scan flops, \d+ plain flops, (\d+) spare flops apart", text,
+             "check_floorplan_final.log scan_flops", re.M)
+if flops:
+    show("scan flops, spare flops", f"{flops.group(1)}, {flops.group(2)}")
+
 # SCAN CHAINS
 print("SCAN CHAINS")
 text = read(f"{arguments.flow}/reports/06_chains.txt")
