@@ -273,3 +273,31 @@ figure protects (Gridiron-ZSE plan, Insertion).
 
 Release 1.1 (``runs/release_1_1.rst``) carries attempt B and passes at both
 corners: 0.153 ns at slow and 0.080 ns at fast.
+
+Attempt C, the lane offset of release 1.2
+-----------------------------------------
+
+Release 1.2 plans the lane registers 1.12 ns after the ``lane_clk`` pin
+instead of 0.9 ns (Gridiron-ZSE plan, Lane offset). On the first trial
+(``wt_a``, commit a13e7de's constraints with the base ceiling still at
+1.78 ns) the lanes reached 2.662 ns in shift at slow on the tree estimate,
+which left the readout leg no room (``readout_shift 0 delay elements``).
+Its sign-off parasitics::
+
+   INFO shift slow readout  insertion 1.606 to 2.537 ns, mean 1.752 ns over 338 registers
+   FAIL shift slow readout  mean 0.455 ns from the line domain's, at most 0.32
+   FAIL shift fast readout  mean 0.201 ns from the line domain's, at most 0.12
+
+The plan's base figure protected only the lanes' insertion, which now
+follows the ``lane_clk`` path, so the base tree may sit as late as the skew
+and insertion limits allow (plan, Insertion). With ``BASE_CEILING`` at
+2.2 ns the second trial put the base at 2.010 to 2.247 ns on the estimate,
+and sign-off's parasitics gave::
+
+   INFO shift slow readout  insertion 1.889 to 2.540 ns, mean 2.240 ns over 338 registers
+   PASS shift slow readout  mean 0.003 ns from the line domain's, at most 0.32
+   PASS shift fast readout  mean 0.011 ns from the line domain's, at most 0.12
+   PASS func slow clk_ro    skew 0.549 ns over 333 unscheduled pins, 1.830 to 2.378 ns, limit 0.6
+
+That left 0.051 ns of the 0.6 ns skew limit in func, so the release sets
+the ceiling at 2.1 ns, between the two trials, which keeps both margins.
