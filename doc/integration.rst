@@ -55,7 +55,12 @@ not committed.
        with ``VDD`` and ``VSS`` connected
    * - constraints
      - ``gridiron_zse_func.sdc``, ``gridiron_zse_shift.sdc``
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc`` as signed off
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc`` as signed off,
+       written out for any SDC timer (below)
+   * - scan chains
+     - ``gridiron_zse_chains.tsv``
+     - each chain's flops and lockup latch in shift order from
+       ``scan_in[k]``, with their clocks and scan ports
 
 Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 -40 C, the macros' fast view at -55 C). Each view set was checked against
@@ -65,9 +70,10 @@ Things to know when reading the timing views:
 
 * The views count from the pins. The SDC's driving cells are left out, so
   the chip's own drivers and loads apply.
-* The tables carry no derate. The block's own timing with the 5% late
-  derate of our SDC is 5% slower than the table, so the chip applies its own
-  on-chip variation to the views.
+* The tables carry no derate. The writer's session has the derates of our
+  SDC removed, and ``make check-views`` checks that the block's own late
+  clock-to-output at ``row_latch`` is 3 to 7% above the table's. The chip
+  applies its own on-chip variation to the views.
 * An output pin's ``capacitance`` is the block's own wire on that port.
   Tools add it to the chip's load before they read the table.
 * ``lane_clk`` has arcs from ``clk_ro``. The views leave out the generated
@@ -75,9 +81,15 @@ Things to know when reading the timing views:
   cannot express a clock that is generated on an output port. The chip
   declares ``lane_clk`` as a generated clock of ``clk_ro`` at the block's
   ``lane_clk`` pin and constrains ``lane_d`` against it as in Port budgets.
-* The SDC files source ``/opt/signoff/sdc.tcl``, which places the port
-  budgets at the mean clock arrival of the block's registers. The chip's
-  constraints take the budgets of the tables below instead.
+* The hand-off SDC files need no project or tool file. ``make views``
+  writes them from the final database (``flow/handoff_sdc.tcl``). Clocks are
+  propagated, and each port budget counts from the clock pin of one named
+  register (``-reference_pin``), the one nearest the clock's mean arrival
+  at every corner. A comment above each group gives that mean at slow,
+  typical and fast and the register's distance from it. Every exception
+  keeps its comment. ``make check-views`` reads them in plain ``sta`` with
+  the views alone and compares every endpoint's slack with sign-off's
+  (``runs/handoff_sdc.rst``).
 
 Outline and keep-outs
 =====================
@@ -427,13 +439,21 @@ otherwise.
      - scan_clk
      - 16 ns in and out, 20 fF
    * - left
+     - ``scan_en``, ``rst_line_n``, ``rst_ro_n``, ``presetn``
+     - shift
+     - scan_clk
+     - input delay at most 16 ns
+   * - left
      - ``rst_line_n``, ``rst_ro_n``, ``presetn``
      - func
      -
      - asserted asynchronously, paths bounded by 7.143, 10 and 40 ns
 
-In func mode the scan ports carry no path, and in shift mode the functional
-ports carry none. ``test_mode`` and ``scan_en`` are static in each mode.
+In func mode the scan ports carry no path, and ``scan_en`` is held at 0. In
+shift mode the functional ports carry none, since the tester holds the
+inputs through each capture cycle and strobes the outputs after it.
+``test_mode`` is static in each mode. In shift mode ``scan_en`` and the
+resets switch on ``scan_clk``, and capture is timed.
 
 The views give these figures at the pins, in ns, worst over each group and
 without derates (``runs/handoff_views.rst``). Setup and hold are against
@@ -524,12 +544,14 @@ Test
 * ``test_mode`` is static. At 1 it switches every domain to ``scan_clk`` and
   bypasses the reset synchronizers.
 * ``scan_en`` at 1 makes every flip-flop take its scan input and opens every
-  clock gate.
+  clock gate. It is timed as an input on ``scan_clk`` with 16 ns, so it may
+  switch between shift and capture cycles at the shift rate.
 * Shift runs at 25 MHz. The SRAMs' BIST ports are tied off, and the macros
   are in no chain.
 
 There are eight chains, ``scan_in[k]`` to ``scan_out[k]``, 7,919 flip-flops in
-all (``runs/handoff_figures.rst``).
+all (``runs/handoff_figures.rst``). ``gridiron_zse_chains.tsv`` in the views
+gives their order, and ``make check-views`` holds it to the final database.
 
 .. list-table::
    :header-rows: 1
@@ -552,6 +574,86 @@ all (``runs/handoff_figures.rst``).
      - pclk
      - 92
      - ends on ``apb_front.prdata[31]``
+
+Spare cells
+===========
+
+The block carries 600 spare cells for metal-only changes, in ten clusters
+of 60, 9,634.5 um2 in all (``runs/spare_cells.rst``). Each cluster holds ten
+sg13g2_inv_2, ten sg13g2_nand2_2, ten sg13g2_nor2_2, four sg13g2_mux2_2, six
+sg13g2_buf_2 and seven sg13g2_sdfrbpq_1, with 13 sg13g2_tielo.
+
+* A spare is named ``spare_<cluster>_<kind>_<n>``, for example
+  ``spare_bank2_writer_nand2_3``, and its tie nets
+  ``spare_<cluster>_tie_<n>_net``.
+* Every input is tied low by a tie cell of its own cluster, the flops'
+  ``CLK`` and ``RESET_B`` too, so a spare flop is held in reset, on no clock
+  tree and in no scan chain. Outputs are open. Gates, tie cells and tie nets
+  are dont_touch.
+* The cell figures count the spares apart from the logic cells and the scan
+  flops.
+
+The boxes below are from the placement stage's report
+(``build/flow/reports/05_spares.txt``) of release 1.2, in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 24 24
+
+   * - cluster
+     - next to
+     - lower left
+     - upper right
+   * - ``bank0_front``
+     - bank 0 capture, scanners and merger
+     - (128.6, 1,213.4)
+     - (233.3, 1,266.3)
+   * - ``bank0_writer``
+     - bank 0 frame writer
+     - (317.8, 650.2)
+     - (467.0, 688.0)
+   * - ``bank1_front``
+     - bank 1 capture, scanners and merger
+     - (510.7, 1,266.3)
+     - (615.8, 1,319.2)
+   * - ``bank1_writer``
+     - bank 1 frame writer
+     - (476.2, 283.5)
+     - (627.4, 317.5)
+   * - ``bank2_front``
+     - bank 2 capture, scanners and merger
+     - (956.6, 1,047.1)
+     - (1,064.2, 1,100.0)
+   * - ``bank2_writer``
+     - bank 2 frame writer
+     - (1,201.9, 646.4)
+     - (1,354.6, 684.2)
+   * - ``bank3_front``
+     - bank 3 capture, scanners and merger
+     - (1,314.2, 1,013.0)
+     - (1,421.3, 1,069.7)
+   * - ``bank3_writer``
+     - bank 3 frame writer
+     - (1,331.5, 287.3)
+     - (1,482.7, 325.1)
+   * - ``readout``
+     - bank multiplexer and serializers
+     - (1,037.3, 60.5)
+     - (1,141.4, 113.4)
+   * - ``apb``
+     - APB front end and registers
+     - (49.4, 415.8)
+     - (154.6, 468.7)
+
+A metal-only change is one script on the final database, which is the next
+job and not built yet. For each gate of the netlist change it takes the
+nearest unused spare of that kind to the cells that the gate connects,
+clears dont_touch on the spare and its tie net, moves the inputs from the
+tie onto the new nets and renames the spare, so that the spare checks see
+only unused spares. The touched nets lose their wires and are routed again
+between ``global_route -start_incremental`` and ``-end_incremental`` and by
+``detailed_route`` on Metal1 to Metal5 only, so the base layers, the cells'
+places and the TopMetal grid stay as they are.
 
 Open items at the pins
 ======================

@@ -37,8 +37,9 @@ Release 1.1 is the flow of commit 2de4d1f, signed off with an empty pending list
 ## Required tools
 
 - `signoff`, the project's sign-off command. Only its SIGNOFF PASS signs the block off.
-- Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, Python 3 and GNU make.
+- Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, KLayout, `python3` with the KLayout module (`klayout.db`) and GNU make, all found on `PATH`.
 - The IHP SG13G2 kit under `$PDK_ROOT` and the flow scripts' platform files under `$FLOW_HOME/platforms/ihp-sg13g2`, read in place.
+- `PATH`, `PDK_ROOT` and `FLOW_HOME` are the only variables the build needs. `make check-tools`, the first step of `make signoff`, names any tool, module or kit file that it cannot find.
 
 ## Tests
 
