@@ -16,8 +16,6 @@ foreach corner $corners {
   }
 }
 read_db $::env(ECO_INPUT)
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE)
@@ -70,6 +68,14 @@ if {$step eq "report"} {
   extract
 }
 annotate
+
+# CONSTRAINTS
+# Read once the parasitics are in, as at sign-off, so that each port budget
+# counts from the register nearest the mean of the extracted arrivals. Read
+# before them, the mean came from unloaded wires, and in shift at fast the
+# budgets counted from a register 0.14 ns before the one sign-off takes.
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
 
 source flow/clock_arrival.tcl
 
@@ -503,87 +509,95 @@ if {$step eq "func"} {
   report_offsets $handle
   flush $handle
 
-  # READ REGISTERS
-  # The read registers' own branch is set later, so that the latest B_CLK
-  # is on plan against them; earlier pins are set later by cells of their own.
-  set read_pins [lmap name [dict keys $offsets] { expr {[string match */B_CLK $name] ? $name : [continue]} }]
-  set read_root [[$block findInst $::env(ECO_READ_ROOT)] findITerm X]
-  set needed [lmap corner $corners {
-    expr {[tcl::mathfunc::max {*}[lmap name $read_pins { offset $name $corner }]] - [dict get $offsets [lindex $read_pins 0] plan $corner]}
-  }]
-  puts [format "read registers short of plan by %.3f ns at slow and %.3f ns at fast" {*}$needed]
-  foreach element [element_set {*}$needed] {
-    set loads [lmap term [[$read_root getNet] getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
-    add_element read_registers $element $loads
-  }
-  annotate
-
-  # Pins still earlier than plan
-  foreach name $read_pins {
-    set needed [lmap corner $corners { expr {[dict get $offsets $name plan $corner] - [offset $name $corner]} }]
-    if {max([lindex $needed 0], [lindex $needed 1]) < $::env(SKEW_TOLERANCE)} {
-      continue
-    }
-    foreach element [element_set {*}$needed] {
-      add_element [pin_name $name] $element [list [sta::sta_to_db_pin [sta::find_pin $name]]]
-    }
-  }
-
-  # LANE REGISTERS
-  # Registers timed against the forwarded clock's port share one branch.
-  # When their mean is short of plan, delay cells go in front of all of them.
-  set late_pins [lmap name [dict keys $offsets] { expr {[dict get $offsets $name kind] eq "port" ? $name : [continue]} }]
-  if {[llength $late_pins]} {
+  # CLOCK ECO
+  # Only a block whose before-reports found an offset outside its band has
+  # its scheduled branches retuned. A search over branches that are in band
+  # moved two B_CLK pairs 0.12 ns off plan on a block that needed hold alone.
+  set retune [regexp -line {^needed: \S+ \S+ offset } [read [open $reports/09_eco_needs.txt]]]
+  puts "clock ECO: [expr {$retune ? {offsets outside their band} : {every offset in band, branches left alone}}]"
+  if {$retune} {
+    # READ REGISTERS
+    # The read registers' own branch is set later, so that the latest B_CLK
+    # is on plan against them; earlier pins are set later by cells of their own.
+    set read_pins [lmap name [dict keys $offsets] { expr {[string match */B_CLK $name] ? $name : [continue]} }]
+    set read_root [[$block findInst $::env(ECO_READ_ROOT)] findITerm X]
     set needed [lmap corner $corners {
-      set total 0.0
-      foreach name $late_pins {
-        set total [expr {$total + [dict get $offsets $name plan $corner] - [offset $name $corner]}]
-      }
-      expr {$total / [llength $late_pins]}
+      expr {[tcl::mathfunc::max {*}[lmap name $read_pins { offset $name $corner }]] - [dict get $offsets [lindex $read_pins 0] plan $corner]}
     }]
-    puts [format "lane registers short of plan by %.3f ns at slow and %.3f ns at fast" {*}$needed]
-    if {max([lindex $needed 0], [lindex $needed 1]) >= $::env(SKEW_TOLERANCE)} {
-      set loads [lmap name $late_pins { sta::sta_to_db_pin [sta::find_pin $name] }]
+    puts [format "read registers short of plan by %.3f ns at slow and %.3f ns at fast" {*}$needed]
+    foreach element [element_set {*}$needed] {
+      set loads [lmap term [[$read_root getNet] getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+      add_element read_registers $element $loads
+    }
+    annotate
+
+    # Pins still earlier than plan
+    foreach name $read_pins {
+      set needed [lmap corner $corners { expr {[dict get $offsets $name plan $corner] - [offset $name $corner]} }]
+      if {max([lindex $needed 0], [lindex $needed 1]) < $::env(SKEW_TOLERANCE)} {
+        continue
+      }
       foreach element [element_set {*}$needed] {
-        add_element lane_registers $element $loads
+        add_element [pin_name $name] $element [list [sta::sta_to_db_pin [sta::find_pin $name]]]
       }
     }
-  }
-  legalize $cells_before
-  annotate
 
-  # SWAPS
-  # Pins that share a pair buffer are tuned together, and every B_CLK pin
-  # together with the read registers' branch
-  set groups {}
-  foreach name [dict keys $offsets] {
-    set cells [branch_cells $name]
-    set key [[lindex $cells end] getName]
-    if {[string match */B_CLK $name]} {
-      set key read
-    }
-    dict lappend groups $key $name
-    foreach inst $cells {
-      dict set group_cells $key [$inst getName] $inst
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[string match read_registers_delay_* [$inst getName]]} {
-      dict set group_cells read [$inst getName] $inst
-    }
-  }
-  # Legalizing moves the resized cells, so the search runs again on their
-  # legal places
-  foreach pass {placed legalized} {
-    dict for {key names} $groups {
-      set cells [lmap name [dict keys [dict get $group_cells $key]] {
-        expr {[$block findInst $name] ne "NULL" ? [$block findInst $name] : [continue]}
+    # LANE REGISTERS
+    # Registers timed against the forwarded clock's port share one branch.
+    # When their mean is short of plan, delay cells go in front of all of them.
+    set late_pins [lmap name [dict keys $offsets] { expr {[dict get $offsets $name kind] eq "port" ? $name : [continue]} }]
+    if {[llength $late_pins]} {
+      set needed [lmap corner $corners {
+        set total 0.0
+        foreach name $late_pins {
+          set total [expr {$total + [dict get $offsets $name plan $corner] - [offset $name $corner]}]
+        }
+        expr {$total / [llength $late_pins]}
       }]
-      set error [swap_search $names $cells]
-      puts [format "%-40s %d pins, score %.3f ns after the %s search" $key [llength $names] $error $pass]
+      puts [format "lane registers short of plan by %.3f ns at slow and %.3f ns at fast" {*}$needed]
+      if {max([lindex $needed 0], [lindex $needed 1]) >= $::env(SKEW_TOLERANCE)} {
+        set loads [lmap name $late_pins { sta::sta_to_db_pin [sta::find_pin $name] }]
+        foreach element [element_set {*}$needed] {
+          add_element lane_registers $element $loads
+        }
+      }
     }
     legalize $cells_before
     annotate
+
+    # SWAPS
+    # Pins that share a pair buffer are tuned together, and every B_CLK pin
+    # together with the read registers' branch
+    set groups {}
+    foreach name [dict keys $offsets] {
+      set cells [branch_cells $name]
+      set key [[lindex $cells end] getName]
+      if {[string match */B_CLK $name]} {
+        set key read
+      }
+      dict lappend groups $key $name
+      foreach inst $cells {
+        dict set group_cells $key [$inst getName] $inst
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[string match read_registers_delay_* [$inst getName]]} {
+        dict set group_cells read [$inst getName] $inst
+      }
+    }
+    # Legalizing moves the resized cells, so the search runs again on their
+    # legal places
+    foreach pass {placed legalized} {
+      dict for {key names} $groups {
+        set cells [lmap name [dict keys [dict get $group_cells $key]] {
+          expr {[$block findInst $name] ne "NULL" ? [$block findInst $name] : [continue]}
+        }]
+        set error [swap_search $names $cells]
+        puts [format "%-40s %d pins, score %.3f ns after the %s search" $key [llength $names] $error $pass]
+      }
+      legalize $cells_before
+      annotate
+    }
   }
   puts $handle "\nOffsets after the clock ECO, new wires estimated"
   report_offsets $handle
