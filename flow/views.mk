@@ -61,7 +61,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl $(VIEW_SPEF
 	mv $@.tmp $@
 
 # SCAN CHAINS
-$(VIEWS_DIR)/$(DESIGN)_chains.tsv: $(VIEWS_DB) flow/chain_table.tcl
+$(VIEWS_DIR)/$(DESIGN)_chains.tsv: $(VIEWS_DB) flow/chain_table.tcl flow/scan_trace.tcl
 	@mkdir -p $(@D) $(VIEWS_LOGS)
 	VIEW_OUT=$@.tmp $(OPENROAD) flow/chain_table.tcl > $(VIEWS_LOGS)/chains.log 2>&1 || { tail -5 $(VIEWS_LOGS)/chains.log; exit 1; }
 	mv $@.tmp $@
