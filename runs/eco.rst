@@ -278,8 +278,45 @@ and 0.85% before the ECO).
      - 0, 0
 
 The shift figures differ between sign-off and the stage's shift-mode
-session at fast (hold) and at slow (setup). The stage is the stricter on
-hold, and we have not traced the difference.
+session at fast (hold) and at slow (setup). The cause showed on the first
+release 1.2 build (next section).
+
+The first release 1.2 build
+---------------------------
+
+The first clean build of release 1.2 (commit 57be335) stopped in the stage,
+as designed, with needs left after the repair::
+
+   needed: shift fast hold -0.050 ns, 3 endpoints
+   ...
+   eco: needs left after the ECO
+   needed: func slow offset banks[1].bank.memory_0.memory/B_CLK -0.117 ns from plan
+   needed: func slow offset banks[3].bank.memory_0.memory/B_CLK -0.118 ns from plan
+   needed: shift fast hold -0.050 ns, 3 endpoints
+
+Two faults of the stage:
+
+- Each session read the SDC before its parasitics, so ``at_mean_arrival``
+  picked the register nearest the mean of unloaded wires. In shift at fast
+  the port budgets then counted from a register at 0.734 ns where sign-off's
+  is at 0.876 ns, and removal from ``rst_ro_n`` into
+  ``readout_reset_sync.first_stage`` read -0.050 ns. The repair sessions,
+  with both corners loaded, picked yet another register, saw no miss and
+  left it. The SDC is now read after the parasitics, as at sign-off.
+- Any need started the search over every scheduled branch. Bank 1's and
+  bank 3's ``B_CLK`` were within their band before and 0.12 ns off plan
+  after it. The clock ECO now runs only when a before-report names an
+  offset outside its band.
+
+With both fixes the same routed block needs nothing, and the removal path
+reads +0.092 ns::
+
+   0.876    0.876   clock network delay (propagated)
+   0.000    0.876 ^ input external delay
+   ...
+   0.092   slack (MET)
+
+The clean build of the fixed commit is release 1.2 (``runs/release_1_2.rst``).
 
 Open
 ----
@@ -289,8 +326,6 @@ Open
   The search aims at the plan, not at the middle of the band.
 - ``A_CLK`` of bank 0 sits at -0.364 ns at fast against -0.41 ns of plan,
   inside the band but not improved by the swap search.
-- The search runs on every build that needs anything, so a hold miss alone
-  also retunes branches that were within their band.
 - Not judged on the ECO output here: DRC, LVS, antennas by the kit's deck,
   power, and the project's own checks but the skew schedule and the hold
   buffers.

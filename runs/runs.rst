@@ -298,3 +298,43 @@ deck's, where they ran. Area is the standard-cell area.
      - 0
      - 0 router, 0 deck
      - 937,413
+   * - clock_shift attempt C, trial 1 (lanes +1.12 ns, base 1.78 ns)
+     - final GDS, sign-off timing, clocks and electrical only
+     - +0.629
+     - 0
+     - -0.009 at fast, shift
+     - 0
+     - -
+     - -
+   * - clock_shift attempt C, trial 2 (base 2.2 ns)
+     - final GDS, sign-off timing, clocks and electrical only
+     - +0.678
+     - 0
+     - +0.031 at fast
+     - 0
+     - 0 router
+     - 939,525
+   * - eco, release 1.1 under the new lane plan
+     - 09_eco, final database, sign-off timing and routing
+     - +0.821
+     - 0
+     - +0.192, +0.063 at fast
+     - 0
+     - 0 router
+     - 938,250
+   * - spare_cells, trial build
+     - final GDS, sign-off timing, equivalence, electrical, routing
+     - +0.541
+     - 0
+     - +0.164, +0.052 at fast
+     - 0
+     - 0 router
+     - 936,963 and 9,635 of spares
+   * - eco, first release 1.2 build (57be335)
+     - 09_eco stopped on needs left after the repair
+     - -
+     - -
+     - -0.050 at fast, shift, as the stage read it
+     - -
+     - -
+     - -
