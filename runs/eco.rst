@@ -316,6 +316,43 @@ reads +0.092 ns::
    ...
    0.092   slack (MET)
 
+The repair on release 1.1 under the new lane plan was run again with the
+fixed stage (commit ba2c11a, 4 threads, ``make -o build/flow/09_route.odb
+eco``). Its needs were the four lane offsets at both corners and shift hold
+at -0.054 ns (fast) and -0.039 ns (slow) on 4 endpoints, where the stage
+had read -0.163 and -0.161 ns before. The functional session added 27 hold
+buffers and 8 repair buffers and retuned the lane branch, the shift session
+17 hold buffers, and the route guided 109 nets and left 0 markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after-report
+     - setup, ns
+     - hold, ns
+     - lane offset, ns
+   * - func, slow
+     - +0.821
+     - +0.192
+     - +1.126 (plan +1.120)
+   * - func, fast
+     - +3.176
+     - +0.062
+     - +0.482 (plan +0.515)
+   * - shift, slow
+     - +15.036
+     - +0.192
+     -
+   * - shift, fast
+     - +18.373
+     - +0.062
+     -
+
+Shift hold at fast and shift setup at slow now equal sign-off's figures of
+the earlier run (+0.063 and +15.037 ns) within 1 ps, so the difference
+noted above was the reference register. The stage took 10 min 44 s, 5 min
+15 s of it the shift session with the route.
+
 The clean build of the fixed commit is release 1.2 (``runs/release_1_2.rst``).
 
 Open
