@@ -131,6 +131,14 @@ from = ["rst_line_n", "rst_ro_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous resets, released through a zse_reset_sync in their own domain; the pclk side also watches rst_line_n through a zse_sync"
 
+# In shift mode the functional inputs have false paths, so they count as
+# asynchronous into the registers that capture them on scan_clk
+[[crossing]]
+scheme = "static"
+modes = ["shift"]
+from = ["frame_sync", "eoc_b*_valid", "eoc_b*_data", "eoc_b*_beat", "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata"]
+reason = "in test mode the tester applies the functional inputs before a pattern's capture cycle and holds them through it, as the shift constraints state"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
