@@ -530,7 +530,7 @@ included, to line up with the end-of-column latches.
   band. This is the figure that the lane offset protects. The other
   ``clk_ro`` registers are bounded only by the 2.7 ns limit and the 0.6 ns
   skew within the domain. Their base tree is set late, with its latest
-  register at 2.1 ns on the tree estimate, 0.6 ns inside the limit. In
+  register at 2.15 ns on the tree estimate, 0.55 ns inside the limit. In
   shift that keeps the readout domain near the line domain, which the
   ``scan_clk`` leg alone cannot do once the lane registers sit 1.12 ns late
   (Trees). ``B_CLK`` is 0.9 ns earlier than the read registers, through a

@@ -27,10 +27,12 @@ SKEW_CELLS = sg13g2_dlygate4sd3_1 0.575 0.245 sg13g2_dlygate4sd2_1 0.256 0.102 s
 SKEW_TOLERANCE = 0.03
 # The readout base is set late, since in shift a later base brings the
 # readout domain's mean nearer the line domain's without moving the lane
-# registers, which the shift leg cannot pass (SHIFT_CEILING). 2.1 ns keeps its
-# latest register 0.6 ns inside the insertion limit. The base stays within
-# this window below the read registers, 0.1 ns inside the 0.6 ns skew limit.
-BASE_CEILING = 2.1
+# registers, which the shift leg cannot pass (SHIFT_CEILING). At 2.1 ns the
+# readout domain's shift mean missed by 1 ps at fast, and at 2.2 ns the base
+# reached 0.549 ns over the read registers against the 0.6 ns skew limit
+# (runs/clock_shift.rst). The base stays within this window below the read
+# registers.
+BASE_CEILING = 2.15
 BASE_SKEW_WINDOW = 0.5
 SETUP_MARGIN = 0.0
 HOLD_MARGIN = 0.05
