@@ -299,5 +299,37 @@ and sign-off's parasitics gave::
    PASS shift fast readout  mean 0.011 ns from the line domain's, at most 0.12
    PASS func slow clk_ro    skew 0.549 ns over 333 unscheduled pins, 1.830 to 2.378 ns, limit 0.6
 
-That left 0.051 ns of the 0.6 ns skew limit in func, so the release sets
-the ceiling at 2.1 ns, between the two trials, which keeps both margins.
+That left 0.051 ns of the 0.6 ns skew limit in func. The second clean
+build of release 1.2 (commit ba2c11a, with the spare cells) set the ceiling
+at 2.1 ns, and the base came out lower than a straight line between the two
+trials gave: 1.763 to 2.071 ns on the estimate, since the tuner took a
+sg13g2_buf_2 in place of a second delay cell. Its sign-off parasitics::
+
+   PASS shift slow readout  mean 0.267 ns from the line domain's, at most 0.32
+   FAIL shift fast readout  mean 0.121 ns from the line domain's, at most 0.12
+   PASS func slow clk_ro    skew 0.382 ns over 333 unscheduled pins, 1.779 to 2.161 ns
+
+We ran the tree stage alone on that build's placement at two more
+ceilings, 8 threads each, and read the estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ceiling, ns
+     - base at slow, ns
+     - readout shift mean from the line domain's, slow / fast, ns
+   * - 2.10 (the failed build)
+     - 1.763 to 2.071
+     - 0.291 / 0.143
+   * - 2.15
+     - 1.862 to 2.170
+     - 0.196 / 0.106
+   * - 2.20
+     - 1.942 to 2.249
+     - 0.121 / 0.070
+
+The extraction read the failed build's gaps 0.024 and 0.022 ns smaller than
+its estimate, and its base's latest register 0.09 ns later. At 2.15 ns that
+gives about 0.08 ns at fast against 0.12, and a skew of about 0.48 ns over
+the read registers against 0.6. At 2.2 ns the skew would come within
+0.05 ns of its limit again, so release 1.2 takes 2.15 ns.

@@ -338,3 +338,11 @@ deck's, where they ran. Area is the standard-cell area.
      - -
      - -
      - -
+   * - clock_shift attempt C, second release 1.2 build (ba2c11a, base 2.1 ns)
+     - final GDS, full sign-off and own checks
+     - +0.541
+     - 0
+     - +0.040 at fast; shift readout mean 0.121 ns at fast against 0.12
+     - 0
+     - 0 router, 0 deck
+     - 946,881 with the spares
