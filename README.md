@@ -30,8 +30,9 @@ Release 1.1 is the flow of commit 2de4d1f, signed off with an empty pending list
 ## State
 
 - RTL freeze is declared at commit 9a6c9b6. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/.
-- Closed: specification, reference model, RTL, testbench, constraints by mode, the flow from RTL to GDS with a fixed outline, port buffers, scan chains, the scheduled clock trees balanced in shift, wire estimates fitted to the extraction, hold repair at both corners in both modes, slew and capacitance repair on the routes that the detailed router follows, the hand-off views (`make views`, `make check-views`) and the project's own checks on the final layout. `signoff/pending` is empty.
-- Open: the post-route ECO stage (`make eco`, runs/eco.rst) is outside the chain to GDS, since its incremental route still stops on the router's DRT-1010. The release needs no post-route repair.
+- Closed: specification, reference model, RTL, testbench, constraints by mode with `scan_en` and capture timed in shift, the flow from RTL to GDS with a fixed outline, port buffers, scan chains, spare cells, the scheduled clock trees balanced in shift, wire estimates fitted to the extraction, hold repair at both corners in both modes, slew and capacitance repair on the routes that the detailed router follows, the post-route ECO stage between route and final, the hand-off views with a standalone SDC, a chain table and a chip-level check of the lanes (`make views`, `make check-views`), and the project's own checks on the final layout. `signoff/pending` is empty.
+- The plan's 1.8 ns base figure for `clk_ro` was derived again from what it protects, the lane registers' insertion. It now bounds the `lane_clk` path at 1.48 ns, and the rest of `clk_ro` is held by the 2.7 ns insertion and 0.6 ns skew limits (doc/plan.rst, Insertion).
+- Open: a metal-only ECO that maps a netlist change onto the spare cells is not built yet (doc/integration.rst, Spare cells).
 - Two surviving mutants are listed in runs/mutants.rst as weaknesses of the bench.
 
 ## Required tools
