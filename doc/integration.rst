@@ -11,8 +11,8 @@ plan.
 The block is signed off. Its sign-off run ends in SIGNOFF PASS with an
 empty ``signoff/pending``, and every own check passes. Every measured figure
 below names the run record that holds it. The figures of
-``runs/handoff_figures.rst`` come from the release run ``release_1_1``
-(``runs/release_1_1.rst``), the build of commit 2de4d1f: its routed
+``runs/handoff_figures.rst`` come from the release run ``release_1_2``
+(``runs/release_1_2.rst``), the build of commit deb2843: its routed
 database, its full sign-off run, its own checks and its views. They are
 replaced together when the block is rebuilt.
 
@@ -227,9 +227,9 @@ The grid is set in the POWER GRID section of ``flow/settings.mk``.
   grid over the whole of every TopMetal2 pin.
 
 The IR-drop limit is 3% per rail. Fed over its TopMetal2 pins, the block
-drops 0.077% (0.929 mV) on ``VDD`` and 0.073% (0.876 mV) on ``VSS`` at the
-workload power below (``runs/handoff_figures.rst``). It uses about 2.6% of
-the budget, which leaves 2.92% of the supply to the chip grid, the package and
+drops 0.092% (1.1 mV) on ``VDD`` and 0.071% (0.85 mV) on ``VSS`` at the
+workload power below (``runs/handoff_figures.rst``). It uses about 3.1% of
+the budget, which leaves 2.91% of the supply to the chip grid, the package and
 the feed points of the straps.
 
 Power
@@ -242,9 +242,9 @@ Power
    * - figure
      - value
    * - total, the testbench run ``test=workload``, func mode, typical corner
-     - 57.87 mW
+     - 57.88 mW
    * - internal, switching, leakage
-     - 44.21, 13.65, 0.013 mW
+     - 44.22, 13.65, 0.013 mW
    * - clock network
      - 22.86 mW
    * - eight macros
@@ -275,27 +275,27 @@ clock pins, on the routed block with the sign-off parasitics
    * - ``clk_line``
      - the chip's clock receiver
      - 7.143 ns
-     - 1.925 to 2.432 ns
-     - 0.810 to 1.049 ns
-     - 2.155, 0.900 ns
+     - 1.901 to 2.386 ns
+     - 0.802 to 1.043 ns
+     - 2.138, 0.889 ns
    * - ``clk_ro``
      - the readout clock pad
      - 10 ns
-     - 1.536 to 1.877 ns, lane registers 2.192 ns
-     - 0.638 to 0.791 ns, lane registers 0.948 ns
-     - 1.701, 0.695 ns
+     - 1.828 to 2.271 ns, lane registers 2.467 ns
+     - 0.778 to 0.929 ns, lane registers 1.067 ns
+     - 2.077, 0.855 ns
    * - ``pclk``
      - the APB master
      - 40 ns
-     - 0.846 to 0.871 ns
-     - 0.332 to 0.345 ns
-     - 0.854, 0.337 ns
+     - 0.899 to 0.927 ns
+     - 0.350 to 0.366 ns
+     - 0.908, 0.356 ns
    * - ``scan_clk``
      - the tester, shift only
      - 40 ns
-     - at most 2.541 ns
-     - at most 1.090 ns
-     - 2.197, 0.914 ns
+     - at most 2.522 ns
+     - at most 1.086 ns
+     - 2.188, 0.907 ns
 
 The insertion ranges leave out the macro clock pins and the lane registers,
 which the skew schedule places on purpose.
@@ -307,9 +307,9 @@ The end-of-column latches sit outside the block and are clocked from
 ``clk_line`` at the block's pin. Their skew to the block's registers is the
 block's insertion delay, which the plan holds to 2.7 ns at most to any
 flip-flop or macro pin. On the routed block the latest ``clk_line``
-register is at 2.432 ns at slow and 1.049 ns at fast. The 279 top-edge
+register is at 2.386 ns at slow and 1.043 ns at fast. The 279 top-edge
 registers that meet the ``eoc_*``, ``frame_sync`` and ``row_*`` pins are
-within 0.199 ns of the clock's mean arrival at slow (limit 0.5 ns) and
+within 0.214 ns of the clock's mean arrival at slow (limit 0.5 ns) and
 0.081 ns at fast, and the port budgets count from that mean.
 
 Skew schedule as built
@@ -331,61 +331,61 @@ the macro pins, or against ``lane_clk`` at its pin for the lanes
      - within 100 ps
    * - ``A_CLK``, bank 0
      - -0.90
-     - -0.875
+     - -0.878
      - -0.41
      - -0.364
      - both
    * - ``A_CLK``, bank 1
      - -0.90
-     - -0.920
+     - -0.909
      - -0.41
-     - -0.380
+     - -0.376
      - both
    * - ``A_CLK``, bank 2
      - -0.90
-     - -0.911
+     - -0.903
      - -0.41
-     - -0.377
+     - -0.376
      - both
    * - ``A_CLK``, bank 3
      - -0.90
-     - -0.946
+     - -0.960
      - -0.41
-     - -0.388
+     - -0.393
      - both
    * - ``B_CLK``, bank 0
      - -0.90
-     - -0.864
+     - -0.876
      - -0.41
-     - -0.364
+     - -0.368
      - both
    * - ``B_CLK``, bank 1
      - -0.90
-     - -0.885
+     - -0.879
      - -0.41
-     - -0.383
+     - -0.373
      - both
    * - ``B_CLK``, bank 2
      - -0.90
-     - -0.864
+     - -0.877
      - -0.41
-     - -0.364
+     - -0.369
      - both
    * - ``B_CLK``, bank 3
      - -0.90
-     - -0.882
+     - -0.883
      - -0.41
-     - -0.380
+     - -0.376
      - both
    * - the four ``lane_d`` registers
-     - +0.90
-     - +0.897
-     - +0.41
-     - +0.390 to +0.391
+     - +1.12
+     - +1.179 to +1.180
+     - +0.515
+     - +0.511
      - both
    * - each scanner's working register, spread
      - 0.10
-     - 0.016
+     - 0.012
      - 0.10
      - 0.009
      - both
@@ -471,48 +471,48 @@ the clock's edge at its pin, clock-to-output at the loads above.
    * - ``eoc_*``
      - clk_line
      - setup, hold
-     - -0.895, 1.678
-     - -0.411, 0.715
+     - -0.875, 1.643
+     - -0.398, 0.700
    * - ``frame_sync``
      - clk_line
      - setup, hold
-     - -1.188, 1.353
-     - -0.577, 0.635
+     - -1.271, 1.424
+     - -0.594, 0.646
    * - APB inputs
      - pclk
      - setup, hold
-     - 2.949, 0.356
-     - 1.142, 0.130
+     - 2.978, 0.409
+     - 1.135, 0.149
    * - ``scan_in``, shift
      - scan_clk
      - setup, hold
-     - -0.536, 1.271
-     - -0.284, 0.587
+     - -0.565, 1.237
+     - -0.326, 0.557
    * - ``row_*``
      - clk_line
      - clock-to-output
-     - 3.552
-     - 1.435
+     - 3.660
+     - 1.447
    * - APB outputs
      - pclk
      - clock-to-output
-     - 1.981
-     - 0.745
+     - 1.973
+     - 0.746
    * - ``lane_d``
      - clk_ro
      - clock-to-output
-     - 3.024
-     - 1.271
+     - 3.402
+     - 1.420
    * - ``lane_clk``
      - clk_ro
      - delay
-     - 1.331
-     - 0.573
+     - 1.323
+     - 0.571
    * - ``scan_out``, shift
      - scan_clk
      - clock-to-output
-     - 3.602
-     - 1.504
+     - 3.743
+     - 1.529
 
 Resets
 ======
@@ -661,13 +661,11 @@ Open items at the pins
 No item of the release sign-off run fails (``runs/handoff_figures.rst``).
 Output setup and hold pass in both modes at every corner, the ``clk_line``
 and ``scan_clk`` port registers are within their skew limits, and every
-switching port meets a buffer. One margin is small.
+switching port meets a buffer.
 
-* ``lane_d`` output hold at fast passes by 0.019 ns, the smallest output
-  margin of the block, with the lane offset at +0.390 ns against +0.41. A
-  view gives no credit for the clock path that ``lane_d`` and ``lane_clk``
-  share inside the block. On the earlier reference build this put the chip's
-  reading on the fast view 0.048 ns below flat sign-off
-  (``runs/handoff_views.rst``, The chip's view). We have not timed the
-  release views in a chip wrapper, so the chip should check ``lane_d`` hold
-  at fast in its own timing.
+* ``lane_d`` output hold at fast is +0.130 ns in flat sign-off and
+  +0.086 ns in a wrapper timed on the fast view alone, which cannot credit
+  the clock path that ``lane_d`` and ``lane_clk`` share inside the block
+  (``runs/lane_offset.rst``). ``make check-views`` repeats that wrapper on
+  every build. The chip's own timing of ``lane_d`` should use the same
+  generated clock and budgets (Port budgets).

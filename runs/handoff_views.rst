@@ -11,8 +11,14 @@ after that run. The views and their logs are in the checkout's
 
 Release 1.1 (``runs/release_1_1.rst``) has its views made the same way
 from its own final database (sha256 d802b062...), and ``make check-views``
-passed 29 checks with 0 failures on them. The figures of the views in
-``doc/integration.rst`` are that build's.
+passed 29 checks with 0 failures on them.
+
+Release 1.2 (``runs/release_1_2.rst``) adds the hand-off SDC written for any
+timer, the chain table and the chip view of the lanes
+(``runs/handoff_sdc.rst``). ``make check-views`` passed 48 checks with 0
+failures on its views (final database sha256 858f72fe...), and the figures
+of the views in ``doc/integration.rst`` are that build's. The tables below
+are release 1.0's.
 
 Checks of the release views
 ---------------------------
@@ -427,7 +433,10 @@ block's pin, the 5% derates, 50 ps of hold uncertainty and the budgets of
 the interface, reads ``lane_d`` output hold at -0.054 ns at fast and
 +0.610 ns at slow, and output setup at +4.513 and +3.596 ns. Flat sign-off
 reads -0.006 ns at fast, since it credits the clock path that ``lane_d`` and
-``lane_clk`` share, which a view cannot.
+``lane_clk`` share, which a view cannot. The same wrapper now runs in ``make
+check-views``. On release 1.1's views it read -0.026 ns, and on release
+1.2's, with the lane offset derived for this view, +0.086 ns
+(``runs/lane_offset.rst``).
 
 Layout picture
 ~~~~~~~~~~~~~~

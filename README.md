@@ -4,28 +4,29 @@ Gridiron-ZSE is the zero-suppression engine of a binary-readout vertex-detector 
 
 ![Placed cells by unit, with the macros, the notch and the pins, drawn from the final database by `make layout-png`](doc/layout.png)
 
-Release 1.1 is the flow of commit 2de4d1f, signed off with an empty pending list: `make signoff` ended in SIGNOFF PASS and every own check passed (runs/release_1_1.rst). A clean checkout of commit 8f2330d, built again with the same thread counts, gave the same databases byte for byte and a GDS that differs only in its date records, and `make signoff` on it passed as well. Every figure below comes from that release build.
+Release 1.2 is the flow of commit deb2843, built from a clean checkout and signed off with an empty pending list: `make signoff` ended in SIGNOFF PASS and every own check passed, and `make check-views` passed (runs/release_1_2.rst). Every figure below comes from that release build.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells | about 32,000 | 31,819 logic cells, 7,919 registers | release_1_1 |
-| outline | die at most 3,455,000 um2, 52% starting utilization | 1,896 x 1,822 um less a 664 x 729 um notch, 3,454,512 um2, 52.11% at the floorplan | release_1_1, floorplan_fixed_outline |
-| setup, func, slow / typical / fast | 0 | +0.820 / +2.859 / +3.177 ns | release_1_1 |
-| hold, func, slow / typical / fast | 0 | +0.164 / +0.083 / +0.019 ns | release_1_1 |
-| hold, shift, slow / typical / fast | 0 | +0.164 / +0.083 / +0.033 ns | release_1_1 |
-| port skew, clock slew | 0.5 ns in func and 1.2 ns in shift, 150 ps at typical | 0.199 ns, 107 ps | release_1_1 |
-| skew schedule, each offset within 100 ps of plan | slow and fast | 40 of 40 at each corner | release_1_1 |
-| skew within a domain, insertion delay | 0.6 ns, 2.7 ns | clk_line 0.506 ns at slow, at most 2.541 ns | release_1_1 |
-| domains' shift insertion, from the line domain's | 0.32 ns at slow, 0.12 ns at fast | readout 0.153 and 0.080 ns, APB 0.077 and 0.016 ns | release_1_1 |
-| capacitance, fanout, slew, port buffers | 0 pins over | 0 | release_1_1 |
-| hold buffers | under 8% of cell area | 0.85% | release_1_1 |
-| static IR drop | 3% per rail | 0.077% | release_1_1 |
-| DRC, LVS | clean | 0 deck markers, 0 router markers, LVS clean | release_1_1 |
-| power, workload run | | 57.87 mW at typical | release_1_1 |
-| drain of four full memories | at most 82,000 ns | 81,920 ns | release_1_1 |
-| testbench, gate simulation | every run passes | 12 of 12 on RTL, 24 of 24 on netlists | release_1_1 |
-| line and branch coverage | 90% | 99.69% and 99.28% | release_1_1 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | release_1_1, mutants |
+| cells | about 32,000 | 31,819 logic cells, 7,919 registers, and 600 spare cells apart | release_1_2 |
+| outline | die at most 3,455,000 um2, 52% starting utilization | 1,896 x 1,822 um less a 664 x 729 um notch, 3,454,512 um2, 52.11% at the floorplan | release_1_2, floorplan_fixed_outline |
+| setup, func, slow / typical / fast | 0 | +0.556 / +2.796 / +3.156 ns | release_1_2 |
+| hold, func, slow / typical / fast | 0 | +0.009 / +0.012 / +0.015 ns | release_1_2 |
+| hold, shift, slow / typical / fast | 0 | +0.009 / +0.012 / +0.015 ns | release_1_2 |
+| `lane_d` hold at fast, flat and as the chip reads the views | 0 | +0.130 and +0.086 ns | release_1_2, lane_offset |
+| port skew, clock slew | 0.5 ns in func and 1.2 ns in shift, 150 ps at typical | 0.214 ns in func, 0.306 ns in shift, 95 ps | release_1_2 |
+| skew schedule, each offset within 100 ps of plan | slow and fast, no offset over 1.2 ns | 40 of 40 at each corner, lanes +1.180 ns at slow | release_1_2 |
+| skew within a domain, insertion delay | 0.6 ns, 2.7 ns | clk_line 0.485 ns at slow, at most 2.467 ns | release_1_2 |
+| domains' shift insertion, from the line domain's | 0.32 ns at slow, 0.12 ns at fast | readout 0.058 and 0.033 ns, APB 0.148 and 0.046 ns | release_1_2 |
+| capacitance, fanout, slew, port buffers | 0 pins over | 0 | release_1_2 |
+| hold buffers | under 8% of cell area | 1.01% | release_1_2 |
+| static IR drop | 3% per rail | 0.092% | release_1_2 |
+| DRC, LVS | clean | 0 deck markers, 0 router markers, LVS clean | release_1_2 |
+| power, workload run | | 57.88 mW at typical | release_1_2 |
+| drain of four full memories | at most 82,000 ns | 81,920 ns | release_1_2 |
+| testbench, gate simulation | every run passes | 12 of 12 on RTL, 24 of 24 on netlists | release_1_2 |
+| line and branch coverage | 90% | 99.69% and 99.28% | release_1_2 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | release_1_2, mutants |
 
 ## State
 
@@ -44,7 +45,7 @@ Release 1.1 is the flow of commit 2de4d1f, signed off with an empty pending list
 
 ## Tests
 
-`make signoff` rebuilds every stage from a clean checkout to GDS and the hand-off netlist, runs the whole `signoff run` on that build and then the project's own checks: floorplan on the final database, skew schedule and clock tree at slow and fast on sign-off's parasitics, hold buffers, the scan shift and four-state simulations of the final netlist, and TopMetal2 spacing. It fails unless the verdict is SIGNOFF PASS and every own check passes, and names what failed. For release 1.1 the build took 30 minutes and the sign-off with the own checks 28, each on 8 threads beside another run; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+`make signoff` checks the tools, rebuilds every stage from a clean checkout to GDS and the hand-off netlist, the post-route ECO stage included, runs the whole `signoff run` on that build and then the project's own checks: floorplan and spare cells on the final database, skew schedule and clock tree at slow and fast on sign-off's parasitics, hold buffers, the scan shift and four-state simulations of the final netlist, and TopMetal2 spacing. It fails unless the verdict is SIGNOFF PASS and every own check passes, and names what failed. For release 1.2 it took 56 minutes on 8 threads; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make views` and then `make check-views` build and check the hand-off views against that sign-off run.
 
 The test command is `bash .ci/run`, which runs `make ci`: the reference model's unit tests, `signoff run signoff/gridiron_zse.toml --only lock,design,bench,coverage,mutants`, the flow through placement and scan stitching with the floorplan and scan check, and `signoff run --early` on the stitched database. It takes about six minutes from a clean checkout.
 
