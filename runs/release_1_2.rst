@@ -5,7 +5,7 @@ Release 1.2 is the flow of commit deb2843, built from a clean checkout with
 nothing set but ``PATH``, ``PDK_ROOT`` and ``FLOW_HOME`` and an empty
 ``HOME``. ``make signoff SIGNOFF_FLAGS=--record`` ended in SIGNOFF PASS and
 every own check passed, ``make check-views`` passed, and the release run
-``signoff run --release`` ended as given below. Later commits add records
+``signoff run --release`` ended in SIGNOFF PASS. Later commits add records
 and documents only.
 
 It carries the fixes of the hand-off review (design review R24 to R29):
@@ -44,7 +44,9 @@ Builds
      - release 1.2
 
 Every step ran with ``env -i PATH=$PATH PDK_ROOT=/opt/pdk
-FLOW_HOME=/opt/orfs/flow HOME=/tmp/relhome11`` in front, beside a CI run:
+FLOW_HOME=/opt/orfs/flow HOME=/tmp/relhome11`` in front. CI (``bash
+.ci/run`` with an empty ``HOME``) ran beside the last two steps on commit
+53ac141 and passed in 6 min 48 s.
 
 .. list-table::
    :header-rows: 1
@@ -65,8 +67,9 @@ FLOW_HOME=/opt/orfs/flow HOME=/tmp/relhome11`` in front, beside a CI run:
      - 25 s
      - 48 PASS, 0 FAIL
    * - ``signoff run signoff/gridiron_zse.toml --release -j 8``
-     - RELEASE_TIME
-     - RELEASE_RESULT
+     - 8 min 12 s
+     - SIGNOFF PASS, 29 checks passed, goals 2 of 2 and record 16 of 16
+       within 2% of runs/signoff.csv
 
 Stage times of the build, 8 threads: synthesis 55 s, placement 101 s,
 stitching 15 s, clock trees 386 s, global route with repair in both modes

@@ -346,3 +346,11 @@ deck's, where they ran. Area is the standard-cell area.
      - 0
      - 0 router, 0 deck
      - 946,881 with the spares
+   * - release_1_2
+     - final GDS, full sign-off, views, release run
+     - +0.556
+     - 0
+     - +0.009, +0.015 at fast
+     - 0
+     - 0 router, 0 deck
+     - 948,830 with 9,635 of spares

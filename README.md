@@ -4,7 +4,7 @@ Gridiron-ZSE is the zero-suppression engine of a binary-readout vertex-detector 
 
 ![Placed cells by unit, with the macros, the notch and the pins, drawn from the final database by `make layout-png`](doc/layout.png)
 
-Release 1.2 is the flow of commit deb2843, built from a clean checkout and signed off with an empty pending list: `make signoff` ended in SIGNOFF PASS and every own check passed, and `make check-views` passed (runs/release_1_2.rst). Every figure below comes from that release build.
+Release 1.2 is the flow of commit deb2843, built from a clean checkout and signed off with an empty pending list: `make signoff` ended in SIGNOFF PASS with every own check passing, `make check-views` passed, and `signoff run --release` ended in SIGNOFF PASS (runs/release_1_2.rst). Every figure below comes from that release build.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -47,7 +47,7 @@ Release 1.2 is the flow of commit deb2843, built from a clean checkout and signe
 
 `make signoff` checks the tools, rebuilds every stage from a clean checkout to GDS and the hand-off netlist, the post-route ECO stage included, runs the whole `signoff run` on that build and then the project's own checks: floorplan and spare cells on the final database, skew schedule and clock tree at slow and fast on sign-off's parasitics, hold buffers, the scan shift and four-state simulations of the final netlist, and TopMetal2 spacing. It fails unless the verdict is SIGNOFF PASS and every own check passes, and names what failed. For release 1.2 it took 56 minutes on 8 threads; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make views` and then `make check-views` build and check the hand-off views against that sign-off run.
 
-The test command is `bash .ci/run`, which runs `make ci`: the reference model's unit tests, `signoff run signoff/gridiron_zse.toml --only lock,design,bench,coverage,mutants`, the flow through placement and scan stitching with the floorplan and scan check, and `signoff run --early` on the stitched database. It takes about six minutes from a clean checkout.
+The test command is `bash .ci/run`, which runs `make ci`: the reference model's unit tests, `signoff run signoff/gridiron_zse.toml --only lock,design,bench,coverage,mutants`, the flow through placement and scan stitching with the floorplan and scan check, and `signoff run --early` on the stitched database. It took 6 min 48 s from a clean checkout of the release, beside another run.
 
 ## Layout of the repository
 
