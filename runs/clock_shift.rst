@@ -279,7 +279,7 @@ Attempt C, the lane offset of release 1.2
 
 Release 1.2 plans the lane registers 1.12 ns after the ``lane_clk`` pin
 instead of 0.9 ns (Gridiron-ZSE plan, Lane offset). On the first trial
-(``wt_a``, commit a13e7de's constraints with the base ceiling still at
+(commit a13e7de's constraints, with the base ceiling still at
 1.78 ns) the lanes reached 2.662 ns in shift at slow on the tree estimate,
 which left the readout leg no room (``readout_shift 0 delay elements``).
 Its sign-off parasitics::

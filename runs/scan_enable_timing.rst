@@ -51,7 +51,7 @@ an early run on the stitched database with the new constraints:
      - 27
      - 25
 
-On the trial build ``wt_a`` (commit a13e7de's constraints, readout base at
+On the second trial build (commit a13e7de's constraints, readout base at
 2.2 ns), before any ECO, one corner a session on sign-off's parasitics:
 
 .. list-table::
