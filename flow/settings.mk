@@ -13,7 +13,9 @@ FUNC_SDC = constraints/func.sdc
 
 # SYNTHESIS
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-TOP_PARAMETERS ?=
+# The base layers are release 1.2's, built from revision 0 of the RTL. The
+# metal-only stage turns them into the RTL's own revision.
+TOP_PARAMETERS ?= REVISION=0
 # ABC's speed script: on the segment scanner it gave 2.6 ns of logic at the
 # slow corner, against 6.8 ns from the area script, for 10% more area.
 ABC_SCRIPT = $(FLOW_HOME)/scripts/abc_speed.script

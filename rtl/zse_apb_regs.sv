@@ -1,5 +1,7 @@
 // Line-domain register file behind the APB request and acknowledge handshake.
-module zse_apb_regs (
+module zse_apb_regs #(
+  parameter int REVISION = 1
+) (
   input  logic                 clock,
   input  logic                 reset_n,
 
@@ -39,6 +41,8 @@ module zse_apb_regs (
 );
 
   localparam int FRAME_COUNTERS = 4;
+  // From the first metal revision no frame starts until software sets run
+  localparam logic RUN_RESET      = (REVISION == 0);
   localparam int BANK_COUNTERS  = 5;
 
   // Word addresses
@@ -105,7 +109,7 @@ module zse_apb_regs (
   // SETTINGS
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      run             <= 1'b1;
+      run             <= RUN_RESET;
       readout_enable  <= 1'b1;
       bank_enable     <= 4'b1111;
       latency_setting <= 6'd24;
