@@ -68,7 +68,7 @@ $(FLOW_DIR)/07_cts.odb: $(FLOW_DIR)/07_cts.stamp
 # CLOCK CHECKS
 # Each corner is read in a session of its own. The checks judge the routed
 # block; set CLOCK_CHECK_DB to 07_cts.odb while routing does not exist.
-CLOCK_CHECK_DB ?= $(FLOW_DIR)/10_final.odb
+CLOCK_CHECK_DB ?= $(FINAL_DB)
 CLOCK_CHECK_SPEF_DIR ?=
 
 define clock_check

@@ -64,10 +64,15 @@ $(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/10_final.stamp
 $(FLOW_DIR)/final_gds.stamp: FORCE | $(FLOW_DIR)/10_final.odb
 	$(call stamp,flow/gds.py $(FLOW_DIR)/10_final.def $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) $(CELL_GDS) $(MACRO_GDS) $(LAYER_MAP),$(DESIGN))
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final_gds.stamp
-	@echo "gds"; start=$$(date +%s); \
-	if ! klayout -zz -r flow/gds.py -rd design=$(DESIGN) -rd def_file=$(FLOW_DIR)/10_final.def \
+# One DEF streamed with the kit's cell and macro layouts
+define stream
+	@echo "gds $(2)"; start=$$(date +%s); \
+	if ! klayout -zz -r flow/gds.py -rd design=$(DESIGN) -rd def_file=$(1) \
 	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" -rd gds_files="$(CELL_GDS) $(MACRO_GDS)" \
-	  -rd map_file=$(LAYER_MAP) -rd out=$@ > $(LOGS)/10_gds.log 2>&1; then tail -5 $(LOGS)/10_gds.log; exit 1; fi; \
-	echo "gds: $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/reports/10_gds_runtime.txt
+	  -rd map_file=$(LAYER_MAP) -rd out=$@ > $(LOGS)/$(2).log 2>&1; then tail -5 $(LOGS)/$(2).log; exit 1; fi; \
+	echo "gds: $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/reports/$(2)_runtime.txt
+endef
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final_gds.stamp
+	$(call stream,$(FLOW_DIR)/10_final.def,10_gds)
 

@@ -87,3 +87,21 @@ export SPARE_CLUSTERS SPARE_CELLS SPARE_TIE SPARE_TIE_FANOUT SPARE_DENSITY SPARE
 
 # TIMING REPORT
 REPORT_PATHS = 10
+
+# RELEASE
+# Revision 1 is signed off as the metal-only change on the base layers, and
+# REVISION=0 signs off the base layers of release 1.2 themselves.
+REVISION ?= 1
+ifeq ($(REVISION),0)
+FINAL_STAGE = 10_final
+FINAL_GDS = $(FLOW_DIR)/final.gds
+FINAL_SYNTH = $(FLOW_DIR)/01_synth.v
+FINAL_SPARES =
+else
+FINAL_STAGE = 11_metal
+FINAL_GDS = $(FLOW_DIR)/11_metal.gds
+FINAL_SYNTH = $(FLOW_DIR)/revision/01_synth.v
+FINAL_SPARES = $(FLOW_DIR)/11_metal_spares.tsv
+endif
+FINAL_DB = $(FLOW_DIR)/$(FINAL_STAGE).odb
+FINAL_DEF = $(FLOW_DIR)/$(FINAL_STAGE).def

@@ -9,10 +9,13 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_SPEF_DIR = $(SIGNOFF_OUT)_spef
 SIGNOFF_SPEF_slow = slow_1p08V_125C
 SIGNOFF_SPEF_fast = fast_1p32V_m40C
+# The release's files, which the configuration takes from the metal-only
+# stage unless told otherwise
+SIGNOFF_FILES = $(if $(filter 10_final,$(FINAL_STAGE)),-D final=10_final -D synth=01_synth.v -D gds=final.gds)
 # The simulations run on the hand-off netlist of the final database
 FINAL_NETLIST ?= $(VIEWS_DIR)/$(DESIGN).v
 OWN_CHECKS = check-floorplan-final check-skew-schedule check-clock-tree check-hold-buffers \
-  check-scan-shift-final check-xprop-final check-tm2
+  check-scan-shift-final check-xprop-final check-tm2 check-views
 
 .PHONY: signoff check-tools check-floorplan-final check-scan-shift-final check-xprop-final check-tm2 test-tm2
 
@@ -22,8 +25,8 @@ OWN_CHECKS = check-floorplan-final check-skew-schedule check-clock-tree check-ho
 # sign-off run. It has a line of its own, so that make -n only prints it.
 signoff:
 	$(MAKE) check-tools
-	$(MAKE) gds $(FINAL_NETLIST)
-	@mkdir -p $(LOGS); signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 \
+	$(MAKE) $(FINAL_GDS) $(FINAL_SYNTH) $(FINAL_NETLIST)
+	@mkdir -p $(LOGS); signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) $(SIGNOFF_FILES) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 \
 	  | tee $(LOGS)/signoff.log || true
 	@mkdir -p $(SIGNOFF_SPEF_DIR)
 	ln -sf ../$(notdir $(SIGNOFF_OUT))/parasitics/$(SIGNOFF_SPEF_slow).spef $(SIGNOFF_SPEF_DIR)/slow.spef
@@ -58,8 +61,8 @@ check-tools:
 
 # FLOORPLAN TARGETS ON THE FINAL DATABASE
 # The final database always carries the stitched chains
-check-floorplan-final: $(FLOW_DIR)/10_final.odb
-	@mkdir -p $(LOGS); CHECK_DB=$(FLOW_DIR)/10_final.odb SCAN_STITCHED=1 $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+check-floorplan-final: $(FINAL_DB)
+	@mkdir -p $(LOGS); CHECK_DB=$(FINAL_DB) SCAN_STITCHED=1 USED_SPARES=$(FINAL_SPARES) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(LOGS)/check_floorplan_final.log
 
 # SIMULATIONS OF THE FINAL NETLIST
@@ -76,7 +79,7 @@ check-xprop-final: $$(FINAL_NETLIST)
 	  | tee $(LOGS)/check_xprop_final.log
 
 # TOPMETAL2 SPACING
-check-tm2: $(FLOW_DIR)/final.gds
+check-tm2: $(FINAL_GDS)
 	@mkdir -p $(LOGS); python3 scripts/check_tm2.py --top $(DESIGN) $< 2>&1 | tee $(LOGS)/check_tm2.log
 
 # The check's own cases: each must give the verdict written beside it

@@ -1,9 +1,9 @@
 # HAND-OFF VIEWS
 # Built from the final database into VIEWS_DIR, with their logs, and never
-# committed. VIEWS_DB and VIEWS_GDS follow the last stage of the flow.
+# committed. VIEWS_DB and VIEWS_GDS follow the release's last stage.
 VIEWS_DIR = build/views
-VIEWS_DB = $(FLOW_DIR)/10_final.odb
-VIEWS_GDS = $(FLOW_DIR)/final.gds
+VIEWS_DB = $(FINAL_DB)
+VIEWS_GDS = $(FINAL_GDS)
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 VIEW_CORNERS = slow typ fast
 VIEW_LIBS_slow = $(SLOW_LIBS)
@@ -89,7 +89,7 @@ $(LAYOUT_PNG): $(VIEWS_DIR)/units.tsv flow/unit_picture.py
 .PHONY: check-views
 
 check-views: views
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FLOW_DIR)/10_final.def --gds $(VIEWS_GDS) \
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) --gds $(VIEWS_GDS) \
 	  --signoff-spef $(SIGNOFF_OUT)/parasitics --signoff $(SIGNOFF_OUT) --chains $(FLOW_DIR)/reports/06_chains.txt \
 	  --libs $(foreach corner,$(VIEW_CORNERS),$(foreach lib,$(VIEW_LIBS_$(corner)),$(corner)=$(lib))) --threads $(THREADS) \
 	  2>&1 | tee $(VIEWS_LOGS)/check_views.log
