@@ -162,8 +162,10 @@ Ports
      -
      - static test mode select
 
-The RTL has one parameter, ``SCAN_COLS`` (columns per segment scanner, 32 to
-64 accepted). It is set to 32, which gives eight scanners per bank.
+The RTL has two parameters. ``SCAN_COLS`` (columns per segment scanner, 32
+to 64 accepted) is set to 32, which gives eight scanners per bank.
+``REVISION`` is the metal revision that the RTL builds (see "Metal
+revisions"), 1 by default.
 
 Port timing
 -----------
@@ -200,9 +202,11 @@ Row sequencer
 Row slots
 ---------
 
-After ``rst_line_n`` the sequencer is idle. While it is idle and
-``CONTROL.run`` is set, ``frame_sync`` high in cycle c starts a frame. The
-frame's first ``row_latch`` is then in cycle c+3.
+After ``rst_line_n`` the sequencer is idle and ``CONTROL.run`` is clear, so
+no frame starts until software has written the mask and settings and then
+sets ``run``. While the sequencer is idle and ``CONTROL.run`` is set,
+``frame_sync`` high in cycle c starts a frame. The frame's first
+``row_latch`` is then in cycle c+3.
 
 * A slot is 24 cycles. ``row_latch`` is high for one cycle, the first cycle of
   the slot, which we call t_s for slot s.
@@ -226,7 +230,8 @@ one sync in one window acts as one.
    * - sequencer idle, ``CONTROL.run`` set
      - a frame starts, its row 0 ``row_latch`` is in cycle c+3
    * - sequencer idle, ``CONTROL.run`` clear
-     - ignored
+     - ignored. No ``row_latch`` follows, no frame number is used and no
+       counter or ``STATUS`` bit changes.
    * - in the window of slot s of a running frame, s < 511
      - row s is the frame's last row and the frame is truncated. The next slot
        is row 0 of a new frame if ``CONTROL.run`` is set. Otherwise the
@@ -552,12 +557,13 @@ Register map
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0x5A5E_0001``
-     - answered on the ``pclk`` side
+     - ``0x5A5E_0002``
+     - [31:16] ``0x5A5E``, [15:0] metal revision, answered on the ``pclk``
+       side
    * - ``0x004``
      - ``CONTROL``
      - RW
-     - ``0x0000_00F3``
+     - ``0x0000_00F2``
      - [0] run, [1] readout enable, [7:4] bank enable, bit 4+b for bank b
    * - ``0x008``
      - ``LATENCY``
@@ -634,6 +640,33 @@ Register map
 * All registers (mask, settings and counters) sit in the line domain and are
   reset by ``rst_line_n`` alone.
 
+Metal revisions
+---------------
+
+The low half of ``ID`` counts the metal revisions, so that software can tell
+them apart. The base layers of release 1.2 are revision 0. Revision 1 is
+their first metal-only change, and the register map above is that of
+revision 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - revision
+     - ``ID``
+     - ``CONTROL`` reset
+     - change
+   * - 0
+     - ``0x5A5E_0001``
+     - ``0x0000_00F3``
+     - base layers of release 1.2. A frame can start from ``frame_sync``
+       before software has written the mask and settings.
+   * - 1
+     - ``0x5A5E_0002``
+     - ``0x0000_00F2``
+     - ``run`` is clear after ``rst_line_n``. The readout and bank enables
+       keep their reset values.
+
 Counters
 --------
 
@@ -655,7 +688,7 @@ When settings apply
      - applied
    * - ``CONTROL.run``
      - checked whenever a frame would start, from idle or at the end of the
-       slot that a sync ends
+       slot that a sync ends. It is clear after ``rst_line_n``.
    * - ``CONTROL`` bank enables and readout enable
      - taken at each frame start, for that frame
    * - ``LATENCY``
@@ -689,6 +722,8 @@ rst_line_n alone
   frame is numbered 0.
 * Every register returns to its reset value, including the mask and the
   counters. Rows in flight are lost.
+* ``CONTROL.run`` is clear, so ``frame_sync`` starts no frame until software
+  sets ``run`` again.
 * The memories keep their contents. The holding registers of the hand-over
   have no reset, so a readout that has taken a frame drains it unchanged.
 * The hand-over request falls. A readout that had not yet seen it stays idle.
