@@ -558,8 +558,8 @@ Register map
      - ``ID``
      - RO
      - ``0x5A5E_0002``
-     - [31:16] ``0x5A5E``, [15:0] metal revision, answered on the ``pclk``
-       side
+     - [31:16] ``0x5A5E``, [15:0] metal revision plus 1, answered on the
+       ``pclk`` side
    * - ``0x004``
      - ``CONTROL``
      - RW
@@ -643,29 +643,15 @@ Register map
 Metal revisions
 ---------------
 
-The low half of ``ID`` counts the metal revisions, so that software can tell
-them apart. The base layers of release 1.2 are revision 0. Revision 1 is
-their first metal-only change, and the register map above is that of
-revision 1.
+The low half of ``ID`` is the metal revision plus 1, so that software can
+tell the revisions apart. The register map above is that of revision 1, the
+first metal-only change of release 1.2's base layers. Revision 0, the base
+layers themselves, differs in two reset values.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 20 20 45
-
-   * - revision
-     - ``ID``
-     - ``CONTROL`` reset
-     - change
-   * - 0
-     - ``0x5A5E_0001``
-     - ``0x0000_00F3``
-     - base layers of release 1.2. A frame can start from ``frame_sync``
-       before software has written the mask and settings.
-   * - 1
-     - ``0x5A5E_0002``
-     - ``0x0000_00F2``
-     - ``run`` is clear after ``rst_line_n``. The readout and bank enables
-       keep their reset values.
+* ``ID`` reads ``0x5A5E_0001``.
+* ``CONTROL`` resets to ``0x0000_00F3``, with ``run`` set, so a frame can
+  start from ``frame_sync`` before software has written the mask and
+  settings.
 
 Counters
 --------
