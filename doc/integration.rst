@@ -317,7 +317,9 @@ Skew schedule as built
 
 Offsets are measured on the routed block against the registers that drive
 the macro pins, or against ``lane_clk`` at its pin for the lanes
-(``runs/handoff_figures.rst``). The plan holds each within 100 ps.
+(``runs/handoff_figures.rst``). The plan holds each within 100 ps, and the
+lanes at fast no lower than their need for hold at the chip (Gridiron-ZSE
+plan, Lane offset).
 
 .. list-table::
    :header-rows: 1

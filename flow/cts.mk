@@ -70,6 +70,12 @@ $(FLOW_DIR)/07_cts.odb: $(FLOW_DIR)/07_cts.stamp
 # block; set CLOCK_CHECK_DB to 07_cts.odb while routing does not exist.
 CLOCK_CHECK_DB ?= $(FINAL_DB)
 CLOCK_CHECK_SPEF_DIR ?=
+# Least lane offset at fast in ns, which keeps lane_d hold in the chip's view
+# with 0.06 ns for movement between builds (Gridiron-ZSE plan, Lane offset).
+# The schedule check holds the lanes to it, above the lower edge of their band.
+LANE_OFFSET_NEED_FAST = 0.48
+
+export LANE_OFFSET_NEED_FAST
 
 define clock_check
 	@mkdir -p $(LOGS); status=0; for corner in slow fast; do \

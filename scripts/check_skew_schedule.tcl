@@ -4,6 +4,16 @@ set tolerance 0.1
 set offset_limit 1.2
 set failures 0
 
+# The lanes at fast must also cover chip-level hold on lane_d, which asks
+# more than the lower edge of their band (Gridiron-ZSE plan, Lane offset)
+set lane_need ""
+if {$corner eq "fast"} {
+  set lane_need $::env(LANE_OFFSET_NEED_FAST)
+  if {![string is double -strict $lane_need]} {
+    error "LANE_OFFSET_NEED_FAST is not a number: $lane_need"
+  }
+}
+
 proc verdict {ok text} {
   puts "[expr {$ok ? "PASS" : "FAIL"}] $::corner $text"
   if {!$ok} {
@@ -86,8 +96,13 @@ foreach entry [read_skew_schedule $::env(SKEW_SCHEDULE)] {
       continue
     }
     set offset [expr {$at - [mean $times]}]
-    verdict [expr {abs($offset - $planned) <= $tolerance && abs($offset) <= $offset_limit}] \
-      [format "%-46s %+.3f ns against %s, plan %+.3f, limit %.1f" $name $offset $basis $planned $offset_limit]
+    set low [expr {max($planned - $tolerance, -$offset_limit)}]
+    set high [expr {min($planned + $tolerance, $offset_limit)}]
+    if {$reference eq "port:lane_clk" && $lane_need ne ""} {
+      set low [expr {max($low, $lane_need)}]
+    }
+    verdict [expr {$offset >= $low && $offset <= $high}] \
+      [format "%-46s %+.3f ns against %s, plan %+.3f, accepted %+.3f to %+.3f" $name $offset $basis $planned $low $high]
   }
 }
 
@@ -95,4 +110,8 @@ if {$failures} {
   puts "check_skew_schedule: $failures failures at $corner"
   exit 1
 }
-puts "check_skew_schedule: every offset within [format %.1f $tolerance] ns of plan and [format %.1f $offset_limit] ns of zero at $corner"
+set lanes ""
+if {$lane_need ne ""} {
+  set lanes ", the lanes at least [format %.3f $lane_need] ns,"
+}
+puts "check_skew_schedule: every offset within [format %.1f $tolerance] ns of plan$lanes and [format %.1f $offset_limit] ns of zero at $corner"
