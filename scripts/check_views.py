@@ -180,8 +180,14 @@ for mode in ("", "shift_"):
 # corners, while sign-off picks the register nearest the mean at each corner,
 # so a port path may move by the difference of the two registers' arrivals.
 # That difference comes from sign-off's own figures, and 1 ps is allowed on
-# top for rounding.
+# top for rounding. A reference that is no register of sign-off's fails the
+# item, since its paths can move by any amount.
 ROUNDING = 0.001
+# Stop the allowance at 10 ps. Both registers lie within a few ps of the
+# same mean arrival (the written SDC gives its own register's distance, at
+# most 4 ps on release 1.2), so a wider gap means that a budget counts from
+# another point of the tree.
+TOLERANCE_CAP = 0.010
 libraries = {}
 for item in arguments.libs:
     corner, path = item.split("=", 1)
@@ -285,11 +291,18 @@ def signoff_figures(mode, corner):
 
 
 def handoff_references(text):
-    """Clock and reference pin of each budget in a written SDC"""
-    found = {}
-    for clock, pin in re.findall(r"-clock (\S+) -reference_pin \[get_pins \{([^}]+)\}\]", text):
-        found[clock] = pin.replace("\\[", "[").replace("\\]", "]")
-    return found
+    """Clock and reference pin of each budget in a written SDC, and each line that names a reference in another form"""
+    found = set()
+    unread = []
+    for line in text.split("\n"):
+        if "-reference_pin" not in line or line.lstrip().startswith("#"):
+            continue
+        match = re.search(r"-clock (\S+) -reference_pin \[get_pins \{([^}]+)\}\]", line)
+        if match:
+            found.add((match.group(1), match.group(2).replace("\\[", "[").replace("\\]", "]")))
+        else:
+            unread.append(line.strip())
+    return found, unread
 
 
 def sta_session(mode, corner):
@@ -325,7 +338,7 @@ for mode in ("func", "shift"):
     helpers = [found.strip() for found in re.findall(r"^\s*source\s|at_mean_arrival|clock_tree_built|\$::", text, re.M)]
     verdict(f"sdc/{mode}/standalone", text != "" and not helpers and "set_propagated_clock [all_clocks]" in text,
             f"no helper or tool variable {helpers or ''}, clocks propagated unconditionally")
-    references = handoff_references(text)
+    references, unread = handoff_references(text)
     for corner in TIMED_CORNERS:
         code, output = runs[(mode, corner)]
         item = f"sdc/{mode}/{corner}"
@@ -341,11 +354,17 @@ for mode in ("func", "shift"):
         reference, signoff_worst, sinks, nearest = signoff_figures(mode, corner)
         # Allowed movement of a port path: the two reference registers' arrivals apart
         apart = 0.0
-        for clock, pin in references.items():
+        unmatched = [f"unread: {line}" for line in unread]
+        for clock, pin in sorted(references):
             ours = sinks.get(clock, {}).get(pin)
-            theirs = sinks.get(clock, {}).get(nearest.get(clock), ours)
-            apart = max(apart, abs(ours - theirs)) if ours is not None and theirs is not None else float("inf")
-        tolerance = ROUNDING + apart
+            theirs = sinks.get(clock, {}).get(nearest.get(clock))
+            if ours is None or theirs is None:
+                unmatched.append(f"{clock} {pin}")
+                continue
+            apart = max(apart, abs(ours - theirs))
+        referenced = {clock for clock, pin in references}
+        unmatched += [f"{clock} without a reference" for clock in sorted(nearest) if clock not in referenced]
+        tolerance = min(ROUNDING + apart, TOLERANCE_CAP)
         worst_difference = 0.0
         missing = 0
         for side in ("max", "min"):
@@ -357,7 +376,7 @@ for mode in ("func", "shift"):
             missing += len(set(slacks[side]) - set(reference[side]))
         lane = {side: [slack for pin, slack in slacks[side].items() if pin.startswith("lane_d")] for side in ("max", "min")}
         lane_reference = {side: [slack for pin, slack in reference[side].items() if pin.startswith("lane_d")] for side in ("max", "min")}
-        good = (not ideal and not missing and worst_difference <= tolerance and int(unannotated.group(1)) == 0
+        good = (not ideal and not missing and not unmatched and worst_difference <= tolerance and int(unannotated.group(1)) == 0
                 and all(abs(worst[side] - signoff_worst.get(side, float("inf"))) <= tolerance for side in ("max", "min")))
         lane_text = " ".join(
             f"lane_d {word} {min(lane[side]):.4f}/{min(lane_reference[side]):.4f}" if lane[side] and lane_reference[side]
@@ -366,7 +385,7 @@ for mode in ("func", "shift"):
         verdict(item, good,
                 f"setup {worst['max']:.4f} hold {worst['min']:.4f} ns against sign-off's {signoff_worst.get('max', float('nan')):.4f} "
                 f"{signoff_worst.get('min', float('nan')):.4f}, {lane_text}, endpoints apart by at most {worst_difference * 1000:.2f} ps "
-                f"(tolerance {tolerance * 1000:.2f}), {missing} unmatched, {unannotated.group(1)} loaded and {unannotated.group(2)} unloaded drivers without parasitics, ideal clocks {ideal or 'none'}")
+                f"(tolerance {tolerance * 1000:.2f}), {missing} unmatched, {len(unmatched)} references unmatched{' (' + unmatched[0] + ')' if unmatched else ''}, {unannotated.group(1)} loaded and {unannotated.group(2)} unloaded drivers without parasitics, ideal clocks {ideal or 'none'}")
 
 # CHIP VIEW OF THE LANES
 # A wrapper times lane_d against lane_clk at the block's pins on the block's
