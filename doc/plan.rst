@@ -380,7 +380,7 @@ sg13g2_dlygate4sd3_1 falls from 0.61 to 0.64 ns at slow to 0.28 to 0.29 ns at
 fast, and the clock-to-Q of sg13g2_dfrbpq_1 from 0.37 to 0.17 ns, a factor
 of about 0.46. Each entry therefore has a slow and a fast value, and our
 schedule check holds each offset within 100 ps of plan on the routed block at
-each corner.
+each corner, and the lanes at fast no lower than their need (Lane offset).
 
 The tree stage sets each offset at slow from a chain of delay cells, and the
 chain then fixes the offset at fast. The first plan asked for half the slow
@@ -493,20 +493,108 @@ at least 0.48 ns at fast.
      - hold slack, chip view, fast
    * - +0.515 ns (plan)
      - 0.95 x (0.515 + 0.22) - 0.10 x 0.56 - 0.55 = +0.09 ns
-   * - +0.415 ns (plan's band edge)
+   * - +0.415 ns (lower edge of the 0.1 ns band)
      - 0.95 x (0.415 + 0.22) - 0.10 x 0.56 - 0.55 = -0.003 ns
    * - +0.41 ns (release 1.1 plan)
      - 0.95 x (0.41 + 0.22) - 0.10 x 0.56 - 0.55 = -0.01 ns
 
-The offset is built from delay cells, which keep 0.46 of their slow delay
-at fast, so the slow value is 1.12 ns. That stays under the 1.2 ns offset
-limit, with 0.08 ns for the build, and the lane registers then sit at the
-``lane_clk`` path plus 1.12 ns, which the insertion limit caps (Insertion).
-At slow the chip view keeps 10 - 0.3 - 4.5 - 1.05 (1.12 + 0.45) - 0.10 x
-1.3 = 3.42 ns of setup on ``lane_d``, with 0.45 ns of clock-to-Q and port
-buffer and a 1.3 ns ``lane_clk`` path. A build at the lower edge of the
-schedule's band at fast has no hold left in the chip view, so the hand-off
-checks repeat that view on every build.
+The offset is one chain of delay cells and buffers on the lane trunk, and
+the chain sets both corners at once. The schedule's slow value of 1.12 ns
+came from 0.515 / 0.46, the ratio of a single delay cell and of the
+register's clock-to-Q, and would leave 0.08 ns to the 1.2 ns offset limit.
+The lane chains as built keep less of their slow offset at fast:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - build
+     - slow
+     - fast
+     - fast / slow
+   * - release 1.1 after the post-route ECO, under this plan
+     - +1.126 ns
+     - +0.482 ns
+     - 0.428
+   * - release 1.2
+     - +1.180 ns
+     - +0.511 ns
+     - 0.433
+
+At 0.428 to 0.433 the need of 0.48 ns at fast takes 1.11 to 1.12 ns at
+slow, and the fast plan of 0.515 ns takes 1.19 to 1.20 ns. No chain meets
+both plan values, so the tree stage's tuner, which weighs both corners,
+lands between them. Release 1.2 has 0.031 ns over the need at fast and
+0.020 ns under the limit at slow. A build can only move within 1.12 to
+1.20 ns at slow, 0.08 ns, where the schedule's band spans 1.02 to 1.20 ns.
+
+* The schedule check holds the lanes at fast to the need of 0.48 ns, not to
+  the band's lower edge of 0.415 ns, where the chip view has no hold left.
+  At slow the band stops at the 1.2 ns limit.
+* A build whose lanes fall below the need fails ``make signoff`` in the
+  schedule check, though flat sign-off still credits the shared clock path
+  and passes it.
+* At slow the chip view keeps 2.86 ns of setup on ``lane_d`` in release
+  1.2. Its worst lane has 0.92 ns of clock-to-Q and port buffer, since its
+  register also drives a long scan route, and a 1.30 ns ``lane_clk`` path.
+* The lane registers sit at the ``lane_clk`` path plus the offset, which
+  the insertion limit caps (Insertion). In release 1.2 the latest is at
+  2.467 ns at slow.
+
+Delay on the data path
+^^^^^^^^^^^^^^^^^^^^^^
+
+The next all-layer revision moves part of the need onto ``lane_d`` itself,
+so that the offset sits well under the limit. Until then the block keeps
+release 1.2's base layers and the offset above. The figures below are
+estimates from release 1.2's reports.
+
+* One sg13g2_dlygate4sd3_1 goes between each lane register's ``Q`` and its
+  port buffer, on the port's branch only, so the scan path keeps its
+  timing. Into the port buffer's input it adds about 0.56 ns at slow and
+  0.24 ns at fast, as the same cell measures into 2.4 fF in release 1.2's
+  lane chain. The cell is fixed, and the tree stage tunes the offset
+  around it.
+* The chip's timer derates this delay like the offset, so at fast it
+  replaces offset one for one. The offset then needs 0.48 - 0.24 =
+  0.24 ns at fast, and the need that the schedule check holds becomes
+  0.24 ns.
+* The plan becomes +0.64 ns at slow and +0.275 ns at fast, 0.035 ns over
+  the need as now. A chain that keeps 0.428 to 0.433 of 0.64 ns gives 0.274
+  to 0.277 ns, so one chain meets both plan values.
+* The offset keeps 0.56 ns to the 1.2 ns limit. The slow values between
+  the need and the limit are 0.56 to 1.20 ns, against 1.12 to 1.20 ns now.
+* The lane registers move 0.54 ns earlier, to about 1.93 ns at slow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2
+     - with the data-path delay
+   * - offset, slow / fast
+     - +1.180 / +0.511 ns
+     - +0.64 / +0.275 ns
+   * - data-path delay, slow / fast
+     - 0
+     - 0.56 / 0.24 ns
+   * - offset left to the 1.2 ns limit
+     - 0.020 ns
+     - 0.56 ns
+   * - ``lane_d`` hold, chip view, fast
+     - +0.086 ns
+     - 0.95 x (0.275 + 0.24 + 0.22) - 0.10 x 0.56 - 0.55 = +0.09 ns
+   * - ``lane_d`` setup, chip view, slow
+     - +2.86 ns
+     - 2.86 - 1.05 x (0.64 + 0.56 - 1.180) = +2.84 ns
+
+At slow the data leaves 0.02 ns later than now, so setup is almost
+unchanged. Flat hold at fast sees the same 0.515 ns of offset and delay as
+the plan gives today. Because the lane registers are earlier, the readout
+tree's shift balance and its ``scan_clk`` leg are set again in that
+revision (Trees). The step of the scan chain into the lane registers is
+still larger than a clock-to-Q and keeps its lockup latch.
 
 Scanner spread
 ~~~~~~~~~~~~~~
