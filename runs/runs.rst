@@ -354,3 +354,11 @@ deck's, where they ran. Area is the standard-cell area.
      - 0
      - 0 router, 0 deck
      - 948,830 with 9,635 of spares
+   * - review_1_2_views, schedule and view checks on a copy of release 1.2
+     - final database and views, lanes +0.511 ns at fast against a 0.48 ns need
+     -
+     -
+     -
+     -
+     -
+     -
