@@ -9,6 +9,8 @@ parser = argparse.ArgumentParser(description="Print the measured figures of the 
 parser.add_argument("--flow", default="build/flow")
 parser.add_argument("--signoff", default="build/signoff/gridiron_zse")
 parser.add_argument("--views", default="build/views")
+parser.add_argument("--final", default="11_metal.odb", help="the released database in the flow folder")
+parser.add_argument("--gds", default="11_metal.gds", help="the released GDS in the flow folder")
 parser.add_argument("--design", default="gridiron_zse")
 arguments = parser.parse_args()
 
@@ -51,12 +53,14 @@ def show(name, value):
 print("INPUTS")
 report = json.loads(read(f"{arguments.signoff}/report.json") or "{}")
 inputs = report.get("inputs", {})
-for name, path in (("10_final.odb", f"{arguments.flow}/10_final.odb"), ("final.gds", f"{arguments.flow}/final.gds")):
+for name in (arguments.final, arguments.gds):
+    path = f"{arguments.flow}/{name}"
     judged = next((digest for key, digest in inputs.items() if key.endswith(name)), None)
     actual = sha256(path)
     if judged is None:
         missing.append(f"report.json names no {name}")
     show(f"{name} sha256", f"{actual[:8]}..., sign-off judged {str(judged)[:8]}..., {'same' if actual == judged else 'DIFFERENT'}")
+show("10_final.odb sha256, the frozen start", sha256(f"{arguments.flow}/10_final.odb"))
 show("views gds sha256", f"{sha256(f'{arguments.views}/{arguments.design}.gds')[:8]}...")
 show("sign-off verdict", f"{report.get('verdict')} (version {report.get('version')})")
 
