@@ -60,9 +60,10 @@ check-tools:
 	echo "TOOLS FOUND: $(words $(REQUIRED_TOOLS)) tools, read_slang, klayout.db, $(words $(REQUIRED_FILES)) kit files"
 
 # FLOORPLAN TARGETS ON THE FINAL DATABASE
-# The final database always carries the stitched chains
+# The final database always carries the stitched chains. After a metal-only
+# change, USED_SPARES names its used-spare list.
 check-floorplan-final: $(FINAL_DB)
-	@mkdir -p $(LOGS); CHECK_DB=$(FINAL_DB) SCAN_STITCHED=1 USED_SPARES=$(FINAL_SPARES) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	@mkdir -p $(LOGS); CHECK_DB=$(FINAL_DB) SCAN_STITCHED=1 $(if $(FINAL_SPARES),USED_SPARES=$(FINAL_SPARES)) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(LOGS)/check_floorplan_final.log
 
 # SIMULATIONS OF THE FINAL NETLIST

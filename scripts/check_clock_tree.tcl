@@ -57,8 +57,11 @@ foreach entry [read_skew_schedule $::env(SKEW_SCHEDULE)] {
 set sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set clocks [get_property $pin clocks]
-  # Spare flops have their clock pin tied low
-  if {![llength $clocks] && [string match spare_*/CLK [get_full_name $pin]]} {
+  # Spare flops keep their clock pin tied low, used or not
+  if {[string match spare_* [get_full_name $pin]]} {
+    if {[llength $clocks]} {
+      verdict 0 "[get_full_name $pin]: a spare flop reached by [get_name [lindex $clocks 0]]"
+    }
     continue
   }
   if {[llength $clocks] != 1} {

@@ -615,10 +615,13 @@ if {$stitched} {
 }
 
 # SPARE CELLS
-# Each cluster holds the settings' cells by kind and master, lies within
-# reach of its unit's centroid, and has every input tied by one of its own
-# tie cells and every output open. Nothing of a spare joins a clock or a
-# chain. Gates and ties are dont_touch, flops are left free.
+# Each cluster holds at most the settings' cells of each kind, all of the
+# kind's master, within reach of its unit's centroid. A spare that a
+# metal-only change used keeps its name and has every pin in the used-spare
+# list, on the net that the list gives. Every other spare has every input
+# tied by one of its cluster's tie cells and every output open. No spare
+# joins a clock tree or a chain. Unused gates and every tie cell are
+# dont_touch, unused flops are left free.
 proc under {name prefixes} {
   foreach prefix $prefixes {
     if {[string equal -length [string length $prefix] $prefix $name]} {
@@ -633,6 +636,18 @@ proc signal_terms {inst io} {
     set mterm [$iterm getMTerm]
     expr {[$mterm getIoType] eq $io && [$mterm getSigType] ni {POWER GROUND} ? $iterm : [continue]}
   }]
+}
+
+proc net_name {net} {
+  return [expr {$net eq "NULL" ? "-" : [$net getName]}]
+}
+
+# Failing checks print their first faults below the verdict
+proc spare_verdict {name faults detail} {
+  verdict $name [expr {![llength $faults]}] [expr {[llength $faults] ? "[llength $faults] faults, first [lindex $faults 0]" : $detail}]
+  foreach fault [lrange $faults 1 4] {
+    puts [format "      %-22s %s" "" $fault]
+  }
 }
 
 set spare_kinds {}
@@ -657,6 +672,150 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend spare_members($cluster) [list $kind $inst]
+}
+
+# USED-SPARE LIST
+# Written by the metal-only change, one row for each pin of each used spare.
+# Unset means that no spare is used. The placement stage never reads it.
+set used_columns {spare kind cluster x_um y_um pin old_net new_net}
+set used {}
+set listed_nets {}
+set used_faults {}
+if {![info exists ::env(USED_SPARES)]} {
+  set used_source "USED_SPARES unset"
+} elseif {[catch {
+  set handle [open $::env(USED_SPARES)]
+  set lines [split [read -nonewline $handle] \n]
+  close $handle
+} problem]} {
+  set used_source $::env(USED_SPARES)
+  lappend used_faults "used-spare list $::env(USED_SPARES) cannot be read: $problem"
+} else {
+  set used_source $::env(USED_SPARES)
+  if {[lindex $lines 0] ne [join $used_columns \t]} {
+    lappend used_faults "used-spare list $used_source does not begin with the header [join $used_columns {, }]"
+  }
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set fields [split $line \t]
+    lassign $fields spare kind cluster x y pin old_net new_net
+    if {[llength $fields] != [llength $used_columns] || ![string is double -strict $x] || ![string is double -strict $y] \
+          || [lsearch -exact $fields ""] >= 0} {
+      lappend used_faults "line $number of $used_source does not parse: '$line'"
+      continue
+    }
+    if {[dict exists $used $spare pins $pin]} {
+      lappend used_faults "line $number of $used_source repeats $spare/$pin"
+      continue
+    }
+    if {[dict exists $used $spare] && [dict get $used $spare row] ne [list $kind $cluster $x $y]} {
+      lappend used_faults "line $number of $used_source gives $spare another kind, cluster or place"
+    }
+    dict set used $spare row [list $kind $cluster $x $y]
+    dict set used $spare pins $pin $new_net
+    dict set listed_nets $old_net 1
+    dict set listed_nets $new_net 1
+  }
+}
+
+# Clock trees run from the clock ports through buffers, inverters, delay
+# cells, muxes and clock gates to the registers' and macros' clock pins
+set clock_nets {}
+set pending {}
+foreach port {clk_line clk_ro pclk scan_clk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend used_faults "no clock port $port"
+    continue
+  }
+  lappend pending [list [$bterm getNet] $port]
+}
+while {[llength $pending]} {
+  set pending [lassign $pending item]
+  lassign $item net port
+  if {[dict exists $clock_nets [$net getName]]} {
+    continue
+  }
+  dict set clock_nets [$net getName] $port
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential] && ([$inst findITerm GCLK] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK")} {
+      continue
+    }
+    foreach output [signal_terms $inst OUTPUT] {
+      if {[$output getNet] ne "NULL"} {
+        lappend pending [list [$output getNet] $port]
+      }
+    }
+  }
+}
+
+# Each listed spare exists, stands where the list places it and has each of
+# its pins listed once, on the listed net. It joins no clock tree and no
+# chain, and no input is open or on a net that nothing drives.
+dict for {spare entry} $used {
+  lassign [dict get $entry row] kind cluster x y
+  set inst [$block findInst $spare]
+  if {$inst eq "NULL"} {
+    lappend used_faults "$spare is listed but does not exist"
+    continue
+  }
+  if {![regexp $pattern $spare -> named_cluster named_kind] || $named_cluster ne $cluster || $named_kind ne $kind} {
+    lappend used_faults "$spare is listed as $kind of $cluster"
+    continue
+  }
+  if {$kind eq "tie"} {
+    lappend used_faults "$spare is a tie cell, which is never used"
+    continue
+  }
+  lassign [box [$inst getBBox]] x0 y0 x1 y1
+  set point [list [expr {round($x * $units)}] [expr {round($y * $units)}]]
+  if {[lindex $point 0] < $x0 || [lindex $point 0] > $x1 || [lindex $point 1] < $y0 || [lindex $point 1] > $y1} {
+    lappend used_faults [format "%s is listed at (%s, %s) um but stands at (%.3f, %.3f) um" $spare $x $y [um $x0] [um $y0]]
+  }
+  set pins [dict get $entry pins]
+  set terms [concat [signal_terms $inst INPUT] [signal_terms $inst OUTPUT]]
+  set names [lmap iterm $terms { [$iterm getMTerm] getName }]
+  foreach pin [dict keys $pins] {
+    if {$pin ni $names} {
+      lappend used_faults "$spare has no pin $pin"
+    }
+  }
+  foreach iterm $terms {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {![dict exists $pins $pin]} {
+      lappend used_faults "$spare/$pin is not listed"
+    } elseif {[net_name $net] ne [dict get $pins $pin]} {
+      lappend used_faults "$spare/$pin is on [net_name $net], listed on [dict get $pins $pin]"
+    }
+    if {$net eq "NULL"} {
+      if {[$iterm isInputSignal]} {
+        lappend used_faults "$spare/$pin is open"
+      }
+      continue
+    }
+    if {[dict exists $clock_nets [$net getName]]} {
+      lappend used_faults "$spare/$pin joins the clock tree of [dict get $clock_nets [$net getName]] on [$net getName]"
+    }
+    if {[$iterm isInputSignal]} {
+      set drivers [llength [lsearch -all -exact [lmap term [$net getITerms] { $term isOutputSignal }] 1]]
+      incr drivers [llength [lsearch -all -exact [lmap port [$net getBTerms] { $port getIoType }] INPUT]]
+      if {!$drivers} {
+        lappend used_faults "$spare/$pin is on [$net getName], which nothing drives"
+      }
+      if {$pin eq "SCD" && ![regexp "^spare_${cluster}_tie_\\d+_net\$" [$net getName]]} {
+        lappend used_faults "$spare/SCD is on [$net getName], not on a tie of $cluster"
+      }
+    } elseif {[llength [scan_loads $net]]} {
+      lappend used_faults "$spare/$pin drives a scan chain"
+    }
+  }
 }
 
 # Centroid of each unit, over the instances under its names
@@ -686,9 +845,11 @@ set reach_limit [expr {$::env(SPARE_REACH) * $units}]
 set count_faults {}
 set place_faults {}
 set tie_faults {}
+set touch_faults {}
 set spare_total 0
 set spare_total_area 0.0
 set farthest 0.0
+set usage {}
 dict for {cluster names} $clusters {
   set members [expr {[info exists spare_members($cluster)] ? $spare_members($cluster) : {}}]
   if {![info exists unit_sum($cluster)]} {
@@ -699,20 +860,24 @@ dict for {cluster names} $clusters {
   set unit_x [expr {$sx / $count}]
   set unit_y [expr {$sy / $count}]
 
-  # Cells by kind and master
+  # Cells by kind and master, and how many of each are used
   set found {}
   foreach member $members {
     lassign $member kind inst
     dict lappend found $kind $inst
   }
+  set row {}
   dict for {kind wanted} $spare_kinds {
     lassign $wanted master count
     set insts [expr {[dict exists $found $kind] ? [dict get $found $kind] : {}}]
     set masters [lsort -unique [lmap inst $insts { [$inst getMaster] getName }]]
-    if {[llength $insts] != $count || ([llength $insts] && $masters ne $master)} {
-      lappend count_faults "$cluster has [llength $insts] $kind ($masters), not $count $master"
+    if {[llength $insts] > $count || ([llength $insts] && $masters ne $master)} {
+      lappend count_faults "$cluster has [llength $insts] $kind ($masters), not at most $count $master"
     }
+    set taken [llength [lmap inst $insts { expr {[dict exists $used [$inst getName]] ? 1 : [continue]} }]]
+    lappend row "$taken/[expr {[llength $insts] - $taken}]"
   }
+  lappend usage [list $cluster $row]
 
   # Place, area and bounding box
   set area 0.0
@@ -742,14 +907,19 @@ dict for {cluster names} $clusters {
       $cluster [llength $members] $area {*}[lmap value $box { um $value }] [um $reach] [um $unit_x] [um $unit_y]]
   }
 
-  # Ties, open outputs, clocks and dont_touch
+  # Ties, open outputs, clocks and dont_touch of the unused spares. A tie
+  # net that the list names may have lost dont_touch, since odb moves no pin
+  # off a dont_touch net.
   foreach member $members {
     lassign $member kind inst
     set name [$inst getName]
+    if {[dict exists $used $name]} {
+      continue
+    }
     if {$kind eq "tie"} {
       set net [[lindex [signal_terms $inst OUTPUT] 0] getNet]
-      if {$net eq "NULL" || ![$inst isDoNotTouch] || ![$net isDoNotTouch]} {
-        lappend tie_faults "$name or its net is not dont_touch"
+      if {$net eq "NULL" || ![$inst isDoNotTouch] || (![$net isDoNotTouch] && ![dict exists $listed_nets [$net getName]])} {
+        lappend touch_faults "$name or its net is not dont_touch"
         continue
       }
       set loads [lmap iterm [$net getITerms] { expr {[$iterm getInst] eq $inst ? [continue] : $iterm} }]
@@ -764,7 +934,7 @@ dict for {cluster names} $clusters {
       continue
     }
     if {$kind eq "flop" ? [$inst isDoNotTouch] : ![$inst isDoNotTouch]} {
-      lappend tie_faults "$name is [expr {[$inst isDoNotTouch] ? "" : "not "}]dont_touch"
+      lappend touch_faults "unused $name is [expr {[$inst isDoNotTouch] ? "" : "not "}]dont_touch"
     }
     foreach iterm [signal_terms $inst INPUT] {
       set net [$iterm getNet]
@@ -772,13 +942,13 @@ dict for {cluster names} $clusters {
         expr {[$driver getInst] ne $inst && [regexp "^spare_${cluster}_tie_\\d+\$" [[$driver getInst] getName]] ? $driver : [continue]}
       }]}]
       if {[llength $ties] != 1 || [clock_port $net] ne ""} {
-        lappend tie_faults "$name/[[$iterm getMTerm] getName] is not tied by a tie cell of $cluster"
+        lappend tie_faults "unused $name/[[$iterm getMTerm] getName] is [expr {$net eq "NULL" ? "open" : "on [$net getName]"}], not tied by a tie cell of $cluster"
       }
     }
     foreach iterm [signal_terms $inst OUTPUT] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend tie_faults "$name/[[$iterm getMTerm] getName] drives a load"
+        lappend tie_faults "unused $name/[[$iterm getMTerm] getName] drives [$net getName]"
       }
     }
   }
@@ -788,17 +958,26 @@ foreach cluster [array names spare_members] {
     lappend count_faults "cells of unknown cluster $cluster"
   }
 }
+
+# Used and left of each kind, in each cluster
+puts [format "      %-22s %-13s %s" "" "used/left" [join [lmap kind [dict keys $spare_kinds] { format " %8s" $kind }] ""]]
+foreach entry $usage {
+  lassign $entry cluster row
+  puts [format "      %-22s %-13s %s" "" $cluster [join [lmap cell $row { format " %8s" $cell }] ""]]
+}
+
 set count_faults [concat $spare_faults $count_faults]
-verdict spare_cells [expr {![llength $count_faults]}] \
-  [expr {[llength $count_faults] ? "[llength $count_faults] faults, first [lindex $count_faults 0]" : \
-    [format "%d clusters, %d cells, %.1f um2 (%.2f%% of the %.0f um2 of logic cells)" [dict size $clusters] $spare_total \
-       $spare_total_area [expr {100.0 * $spare_total_area / $cell_area}] $cell_area]}]
-verdict spare_places [expr {![llength $place_faults]}] \
-  [expr {[llength $place_faults] ? "[llength $place_faults] faults, first [lindex $place_faults 0]" : \
-    [format "every cell within %.1f um of its unit's centroid, limit %s" [um $farthest] $::env(SPARE_REACH)]}]
-verdict spare_ties [expr {![llength $tie_faults]}] \
-  [expr {[llength $tie_faults] ? "[llength $tie_faults] faults, first [lindex $tie_faults 0]" : \
-    "every input tied in its cluster, at most $::env(SPARE_TIE_FANOUT) pins a tie, no clock, outputs open"}]
+set tie_faults [concat $tie_faults $touch_faults]
+spare_verdict spare_cells $count_faults \
+  [format "%d clusters, %d cells, %.1f um2 (%.2f%% of the %.0f um2 of logic cells)" [dict size $clusters] $spare_total \
+     $spare_total_area [expr {100.0 * $spare_total_area / $cell_area}] $cell_area]
+spare_verdict spare_places $place_faults \
+  [format "every cell within %.1f um of its unit's centroid, limit %s" [um $farthest] $::env(SPARE_REACH)]
+spare_verdict spare_ties $tie_faults \
+  "every input of the unused spares tied in its cluster, at most $::env(SPARE_TIE_FANOUT) pins a tie, no clock, outputs open"
+spare_verdict spare_used $used_faults \
+  [expr {[dict size $used] ? "[dict size $used] of $spare_total spares used as listed ($used_source), off [dict size $clock_nets] clock-tree nets and the chains" : \
+    "no spare used ($used_source), [dict size $clock_nets] clock-tree nets"}]
 
 puts [expr {$failures ? "FLOORPLAN CHECK FAILED: $failures" : "FLOORPLAN CHECK PASSED"}]
 exit [expr {$failures ? 1 : 0}]

@@ -189,6 +189,12 @@ if not clusters:
     missing.append("check_floorplan_final.log: no spare cluster")
 for name, cells, area, x0, y0, x1, y1, reach in clusters:
     show(f"spare cluster {name}", f"{cells} cells, {area} um2, ({x0}, {y0}) to ({x1}, {y1}) um, {reach} um from its unit")
+# Used and left of each kind, after a metal-only change
+header = find(r"^\s+used/left\s+(.+)$", text, "check_floorplan_final.log used/left", re.M)
+if header:
+    kinds = header.group(1).split()
+    for name, cells in re.findall(r"^\s+(\w+)((?:\s+\d+/\d+)+)\s*$", text, re.M):
+        show(f"spare cluster {name} used/left", ", ".join(f"{kind} {cell}" for kind, cell in zip(kinds, cells.split())))
 spares = find(r"spare_cells\s+(\d+) clusters, (\d+) cells, ([\d.]+) um2 \(([\d.]+)% of the (\d+) um2 of logic cells\)",
               text, "check_floorplan_final.log spare_cells", re.M)
 if spares:
