@@ -650,12 +650,44 @@ The boxes below are from the placement stage's report
 A metal-only change is one script on the final database, which is the next
 job and not built yet. For each gate of the netlist change it takes the
 nearest unused spare of that kind to the cells that the gate connects,
-clears dont_touch on the spare and its tie net, moves the inputs from the
-tie onto the new nets and renames the spare, so that the spare checks see
-only unused spares. The touched nets lose their wires and are routed again
+clears dont_touch on the spare and its tie net and moves the inputs from the
+tie onto the new nets. The touched nets lose their wires and are routed again
 between ``global_route -start_incremental`` and ``-end_incremental`` and by
 ``detailed_route`` on Metal1 to Metal5 only, so the base layers, the cells'
 places and the TopMetal grid stay as they are.
+
+A used spare keeps its name. The change writes a used-spare list, a
+tab-separated file with one row for each signal pin of each used spare, its
+output too. The header line names the columns in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``spare``
+     - the spare's name, such as ``spare_bank2_writer_nand2_3``
+   * - ``kind``, ``cluster``
+     - as in the name
+   * - ``x_um``, ``y_um``
+     - the spare's location, in um
+   * - ``pin``
+     - one signal pin of the spare
+   * - ``old_net``
+     - the pin's net before the change, ``-`` for none
+   * - ``new_net``
+     - the pin's net after the change
+
+The floorplan check reads the list from ``USED_SPARES`` and no stage of the
+flow reads it, so the spare settings and the placement stay as they are.
+
+* Every pin of a listed spare must be on the row's ``new_net``. The spare
+  must exist, stand at its row's place and have no input open.
+* A spare that is not listed must still be tied, with its outputs open.
+* No spare joins a clock tree or a scan chain, so a used flop keeps ``CLK``
+  tied and a change has no spare register. Tie cells are never used.
+* The check prints the used and left spares of each kind in each cluster.
+  Release 1.2 uses none.
 
 Open items at the pins
 ======================

@@ -315,3 +315,142 @@ What was not run
   limit 0.32). The tree stage's database fails it in the same way without
   spares (0.544 ns), so the constraint changes and not the spares move it.
   The skew schedule check passes at both corners.
+
+Used spares
+-----------
+
+The spare checks made the first metal-only change fail. ``spare_cells``
+wanted exactly the placed count of each kind in each cluster and
+``spare_ties`` wanted every spare tied, so a change failed whether it
+renamed the spares that it used or not. Passing them would have meant
+editing ``SPARE_CELLS``, an input of the placement stage.
+
+We showed it on a scratch copy of release 1.2's final database. An odb
+script wired in two spares of ``bank2_front`` as a metal-only change would.
+``spare_bank2_front_nand2_0`` takes two nets of bank 2's scanners, its
+output drives ``spare_bank2_front_inverter_0``, and the inverter's output
+takes over the B input of ``_47558_``. The floorplan check of release 1.2
+printed::
+
+  FAIL  spare_ties             9 faults, first spare_bank2_front_inverter_0 is not dont_touch
+
+and with the two spares renamed::
+
+  FAIL  spare_cells            2 faults, first bank2_front has 9 inverter (sg13g2_inv_2), not 10 sg13g2_inv_2
+  FAIL  spare_ties             2 faults, first spare_bank2_front_tie_0 or its net is not dont_touch
+
+Two more gaps showed up on such copies. With a spare flop's ``CLK`` on a
+``clk_line`` leaf net, the clock tree check counted it as an ordinary sink
+(7,491 pins against 7,490) and passed. A spare buffer spliced ahead of a
+scanner flop's ``SCD`` passed ``scan_chains``, because the chain trace
+steps through buffers.
+
+Fix
+~~~
+
+The metal-only change writes a used-spare list (Gridiron-ZSE integration,
+Spare cells), one row for each pin of each used spare, and the floorplan
+check reads it from ``USED_SPARES``. No stage reads it, and the spare
+settings and ``flow/spares.tcl`` are unchanged.
+
+* ``spare_cells`` allows at most the placed count of each kind in each
+  cluster, every cell with its kind's master.
+* ``spare_ties`` holds only the spares that are not listed: every input on
+  a tie cell of the cluster, outputs open, gates dont_touch. A tie net that
+  the list names may have lost dont_touch, since odb moves no pin off a
+  dont_touch net.
+* ``spare_used`` is new. It fails on a list that is set but cannot be
+  read, a bad header or a row that does not parse, a listed spare that does
+  not exist or is a tie cell, a place outside the spare's cell, a pin not
+  listed or on another net than the row's ``new_net``, an open or undriven
+  input, a pin on a clock tree, ``SCD`` off its ties and an output that
+  feeds a scan chain. Clock trees are traced from the four clock ports
+  through buffers, muxes and clock gates, 2,280 nets on release 1.2, the
+  same nets that the tree stage marks as clock nets.
+* The check prints the used and left spares of each kind in each cluster.
+* ``scripts/check_clock_tree.tcl`` fails on a spare flop that a clock
+  reaches, instead of counting it as a sink.
+
+``scripts/check_hold_buffers.tcl`` needed no change. It finds hold buffers
+by the names that ``repair_timing`` gives them, so a used spare is never
+one, and it keeps every spare out of the standard-cell area.
+
+Results
+~~~~~~~
+
+The check on release 1.2's final database without a list now ends::
+
+  PASS  spare_cells            10 clusters, 600 cells, 9634.5 um2 (1.03% of the 939195 um2 of logic cells)
+  PASS  spare_places           every cell within 163.2 um of its unit's centroid, limit 200
+  PASS  spare_ties             every input of the unused spares tied in its cluster, at most 8 pins a tie, no clock, outputs open
+  PASS  spare_used             no spare used (USED_SPARES unset), 2280 clock-tree nets
+  FLOORPLAN CHECK PASSED
+
+Every other line is as before, and the table of used and left spares shows
+0 used in every cluster. On the scratch copies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - database and list
+     - verdict
+   * - two spares wired in, correct list
+     - ``PASS  spare_used  2 of 600 spares used as listed``, every check
+       passes, ``bank2_front`` shows inverter 1/9 and nand2 1/9
+   * - the same, the nand2's rows left out
+     - ``FAIL  spare_ties  5 faults, first unused
+       spare_bank2_front_nand2_0/A is on net17027, not tied by a tie cell
+       of bank2_front``
+   * - the same, the inverter's ``Y`` listed on ``net15939``
+     - ``FAIL  spare_used  1 faults, first spare_bank2_front_inverter_0/Y
+       is on eco_spare_inverter_net, listed on net15939``
+   * - correct list, ``spare_apb_nor2_3/B`` cut from its tie
+     - ``FAIL  spare_ties  3 faults, first unused spare_apb_nor2_3/B is
+       open, not tied by a tie cell of apb``
+   * - ``spare_bank2_front_flop_0`` also used, ``CLK`` on a ``clk_line``
+       leaf net and listed so
+     - ``FAIL  spare_used  1 faults, first spare_bank2_front_flop_0/CLK
+       joins the clock tree of clk_line``. The clock tree check at slow in
+       func: ``FAIL func slow spare_bank2_front_flop_0/CLK: a spare flop
+       reached by clk_line``
+   * - ``spare_bank2_front_buffer_0`` also used, spliced ahead of a
+       scanner flop's ``SCD`` and listed so
+     - ``FAIL  spare_used  1 faults, first spare_bank2_front_buffer_0/X
+       drives a scan chain``, with ``scan_chains`` passing
+   * - list path that does not exist, or set empty
+     - ``FAIL  spare_used  ... cannot be read``, and ``spare_ties`` on the
+       two wired spares
+   * - a row of four fields, a changed header, a listed
+       ``spare_bank2_front_inverter_12``, a tie cell, a wrong place, a pin
+       left out
+     - ``FAIL  spare_used`` with ``does not parse``, ``does not begin with
+       the header``, ``is listed but does not exist``, ``is a tie cell,
+       which is never used``, ``is listed at (900.000, 1047.060) um but
+       stands at (966.240, 1047.060) um`` and ``/A is not listed``
+
+On the copy with two spares wired in, the other own checks read the same
+as on release 1.2:
+
+* the hold-buffer check, 579 hold buffers and 1.01% of the standard-cell
+  area, 600 spare cells apart
+* the clock tree check in func and shift at slow, line for line, on
+  parasitics that it extracted itself (the release SPEF leaves the three
+  changed nets unannotated, which the check fails)
+* the skew-schedule check at slow, line for line on the same extraction
+* the scan shift and four-state simulations of a netlist written from the
+  copy: ``SCAN SHIFT PASS: ..., 7919 scan flops in 8 chains, 70 spare flops
+  apart`` and ``XPROP PASS``
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* The scratch nets were not routed, so no sign-off run, GDS, TopMetal2
+  check or views were made of the copies.
+* Without sign-off's SPEF, the clock checks' own extraction does not
+  reproduce sign-off's figures. On release 1.2 itself it puts all 92
+  ``pclk`` registers at 0.540 ns, fails the APB shift balance at slow
+  (-0.438 ns against 0.32) and fails eight skew-schedule entries at slow.
+  ``make signoff`` always gives the checks the sign-off SPEF, so the
+  comparisons above are of the copy against release 1.2 on the same
+  extraction, not figures of the block.
