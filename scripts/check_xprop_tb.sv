@@ -151,8 +151,9 @@ module check_xprop_tb;
   endtask
 
   // FRAME
-  // A sync while idle starts a frame. Once run is cleared, a second sync ends
-  // it after a few rows, and the readout drains it on the lanes.
+  // Run resets clear, so software sets it before the first sync, which then
+  // starts a frame. Once run is cleared, a second sync ends it after a few
+  // rows, and the readout drains it on the lanes.
   int rows_seen = 0;
 
   always @(posedge clk_line) begin
@@ -167,6 +168,7 @@ module check_xprop_tb;
     apb_access(1'b0, 12'h004, '0);            // CONTROL, a line request
     apb_access(1'b1, 12'h400, 32'h0000_0100); // MASK 0
     apb_access(1'b0, 12'h400, '0);
+    apb_access(1'b1, 12'h004, 32'h0000_00F3); // CONTROL, run set
     pulse_frame_sync();
     wait (rows_seen == 1);
     apb_access(1'b1, 12'h004, 32'h0000_00F2); // CONTROL, run cleared
