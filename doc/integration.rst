@@ -647,15 +647,6 @@ The boxes below are from the placement stage's report
      - (49.4, 415.8)
      - (154.6, 468.7)
 
-A metal-only change is one script on the final database, which is the next
-job and not built yet. For each gate of the netlist change it takes the
-nearest unused spare of that kind to the cells that the gate connects,
-clears dont_touch on the spare and its tie net and moves the inputs from the
-tie onto the new nets. The touched nets lose their wires and are routed again
-between ``global_route -start_incremental`` and ``-end_incremental`` and by
-``detailed_route`` on Metal1 to Metal5 only, so the base layers, the cells'
-places and the TopMetal grid stay as they are.
-
 A used spare keeps its name. The change writes a used-spare list, a
 tab-separated file with one row for each signal pin of each used spare, its
 output too. The header line names the columns in this order:
@@ -688,6 +679,88 @@ flow reads it, so the spare settings and the placement stay as they are.
   tied and a change has no spare register. Tie cells are never used.
 * The check prints the used and left spares of each kind in each cluster.
   Release 1.2 uses none.
+
+Metal-only changes
+==================
+
+Release 1.3 is revision 1 of the RTL on the base layers of release 1.2
+(``runs/metal_revision.rst``). The flow rebuilds the base from revision 0,
+whose layout is release 1.2's byte for byte, and the metal-only stage
+``flow/metal.tcl`` applies the patch in ``flow/metal_patch.tcl`` to its final
+database.
+
+* Each gate of the patch takes the nearest unused spare of its kind, by the
+  mean place of the cells on the nets that it joins. Its listed inputs leave
+  their tie for the patch's nets, and inputs that the patch leaves out stay
+  tied.
+* Each move takes one pin of the base onto a new net. The base's cells,
+  places, clock trees, pins and grid do not change.
+* The touched nets lose their wires and only they are routed again, on
+  Metal2 to Metal5, with jumpers to a higher layer where a long new wire
+  breaks an antenna rule, since no diode may be added. Any overflow, router
+  marker, net without wires or antenna violation stops the stage. The
+  detailed router may still move wires of neighbouring nets, which
+  sign-off counts as ``nets_rerouted``.
+* The stage writes ``11_metal.odb`` and ``11_metal.def``, the used-spare
+  list ``11_metal_spares.tsv`` and its report ``reports/11_metal.rpt``.
+  Sign-off judges the revised block against the synthesis of the revised
+  RTL, with ``[frozen]`` starting from the base's ``10_final.odb``.
+
+A chip team applies the next change in the same way.
+
+1. Change the specification first, then the reference model, the bench and
+   the RTL under the next ``REVISION`` value. Revision 0 must still build
+   the base's netlist byte for byte (``make synth``, then compare
+   ``01_synth.v``).
+2. Synthesise the new revision (``make metal-synth``) and list the
+   registers whose next state changed. A ``signoff run --only equiv`` of
+   the current final netlist against that synthesis names them, with every
+   register that reads one whose stored polarity changes.
+3. Write the change as gates of the spare kinds and moves in
+   ``flow/metal_patch.tcl``, next to the revisions before it, since the
+   stage always starts from the base. ``flow/metal_locate.py`` finds an
+   existing net in a register's fan-in cone by its function, so that a
+   decode that the base already has is reused.
+4. Run ``make signoff``. It rebuilds the base, applies the patch and signs
+   the revised block off with every own check, the spare check reading the
+   used-spare list.
+
+A change has no spare register, because a used flop would add a sink to a
+clock tree that ``[frozen]`` keeps, and no spare may join a scan chain.
+After revision 1 the clusters have these spares left, of 60 each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 12 12 12 12
+
+   * - cluster
+     - inverter
+     - nand2
+     - nor2
+     - mux2
+     - buffer
+     - flop
+   * - ``apb``
+     - 10
+     - 10
+     - 10
+     - 2
+     - 6
+     - 7
+   * - ``bank0_writer``
+     - 8
+     - 10
+     - 10
+     - 4
+     - 6
+     - 7
+   * - the other eight
+     - 10
+     - 10
+     - 10
+     - 4
+     - 6
+     - 7
 
 Open items at the pins
 ======================
