@@ -47,6 +47,12 @@ foreach {reference target} $metal_moves {
   dict set base_nets $reference [[iterm_of $reference] getNet]
 }
 
+# Base nets that the patch reads or moves, whose paths are reported before
+# and after the change
+set handle [open $reports/11_metal_paths.txt w]
+puts $handle [join [lsort -unique [lmap net [dict values $base_nets] { $net getName }]] "\n"]
+close $handle
+
 proc net_of {reference} {
   if {[dict exists $::base_nets $reference]} {
     return [dict get $::base_nets $reference]
