@@ -84,6 +84,22 @@ define clock_check
 	done; exit $$status
 endef
 
+# Limits that our clock and hold-buffer checks hold, and the post-route ECO
+# stage with them: the schedule's band about each planned offset and its
+# largest offset, skew within a domain apart from the schedule, insertion
+# delay, the largest gap between two domains' mean arrivals in shift, a clock
+# to Q less the hold uncertainty (Gridiron-ZSE plan, Trees), and hold buffers
+# in percent of the standard-cell area
+SKEW_BAND = 0.1
+OFFSET_LIMIT = 1.2
+CLOCK_SKEW_LIMIT = 0.6
+INSERTION_LIMIT = 2.7
+SHIFT_BALANCE_slow = 0.32
+SHIFT_BALANCE_fast = 0.12
+HOLD_BUFFER_LIMIT = 8
+
+export SKEW_BAND OFFSET_LIMIT CLOCK_SKEW_LIMIT INSERTION_LIMIT SHIFT_BALANCE_slow SHIFT_BALANCE_fast HOLD_BUFFER_LIMIT
+
 check-skew-schedule:
 	$(call clock_check,check_skew_schedule)
 

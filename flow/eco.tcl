@@ -58,6 +58,7 @@ proc annotate {} {
   foreach corner $::corners {
     read_spef -corner $corner [spef_file $corner]
   }
+  set ::corrections {}
 }
 
 if {$step eq "parasitics"} {
@@ -82,42 +83,67 @@ source flow/clock_arrival.tcl
 # SCHEDULE ENTRIES
 # Each entry's pin with its plan at each corner and its reference pins. The
 # forwarded clock is taken at its port buffer's output beside the pin, which
-# with two corners loaded stands in for the port.
+# with two corners loaded stands in for the port. The schedule plans the slow
+# and fast corners only.
 source flow/skew_schedule.tcl
 set offsets {}
-if {$mode eq "func"} {
-  foreach entry [read_skew_schedule $::env(SKEW_SCHEDULE)] {
-    set reference [dict get $entry reference]
-    foreach pin [schedule_pins [dict get $entry endpoints]] {
-      if {[string match drivers:* $reference]} {
-        set references [lmap driver [schedule_drivers $pin [split [string range $reference 8 end] ,]] { get_full_name $driver }]
-      } elseif {[string match port:* $reference]} {
-        set port [string range $reference 5 end]
-        set references [expr {$step eq "report" ? $port : "port_buffer_$port/X"}]
-      } else {
-        continue
-      }
-      dict set offsets [get_full_name $pin] [dict create plan [dict create slow [dict get $entry slow_ns] fast [dict get $entry fast_ns]] \
-        references $references kind [lindex [split $reference :] 0]]
+set scheduled {}
+foreach entry [read_skew_schedule $::env(SKEW_SCHEDULE)] {
+  set reference [dict get $entry reference]
+  foreach pin [schedule_pins [dict get $entry endpoints]] {
+    if {$reference ne "mean"} {
+      dict set scheduled [get_full_name $pin] 1
     }
+    if {$mode ne "func" || "typical" in $corners} {
+      continue
+    }
+    if {[string match drivers:* $reference]} {
+      set references [lmap driver [schedule_drivers $pin [split [string range $reference 8 end] ,]] { get_full_name $driver }]
+    } elseif {[string match port:* $reference]} {
+      set port [string range $reference 5 end]
+      set references [expr {$step eq "report" ? $port : "port_buffer_$port/X"}]
+    } else {
+      continue
+    }
+    dict set offsets [get_full_name $pin] [dict create plan [dict create slow [dict get $entry slow_ns] fast [dict get $entry fast_ns]] \
+      references $references kind [lindex [split $reference :] 0]]
   }
 }
 
+set corrections {}
 proc offset {name corner} {
   set entry [dict get $::offsets $name]
-  return [expr {[arrival $name $corner] - [mean_arrival [dict get $entry references] $corner]}]
+  set offset [expr {[arrival $name $corner] - [mean_arrival [dict get $entry references] $corner]}]
+  if {[dict exists $::corrections $name $corner]} {
+    set offset [expr {$offset + [dict get $::corrections $name $corner]}]
+  }
+  return $offset
+}
+
+# How far an offset lies outside the schedule check's band about plan, over
+# the offset limit and, for the registers timed against the forwarded clock,
+# under their need at fast, in ns, 0 where it keeps each
+proc offset_excess {name corner offset} {
+  set entry [dict get $::offsets $name]
+  set band [expr {abs($offset - [dict get $entry plan $corner]) - $::env(SKEW_BAND)}]
+  set limit [expr {abs($offset) - $::env(OFFSET_LIMIT)}]
+  set need [expr {[dict get $entry kind] eq "port" && $corner eq "fast" ? $::env(LANE_OFFSET_NEED_FAST) - $offset : 0.0}]
+  return [lmap value [list $band $limit $need] { expr {max(0.0, $value)} }]
 }
 
 # Largest distance from plan over the pins and the loaded corners, with half
 # the mean distance added, so that a swap that brings one pin of a pair
-# nearer counts
+# nearer counts. Ten times the excess is added, so that a swap that brings an
+# offset inside its limits wins over one that only nears plan.
 proc plan_error {names} {
   set worst 0.0
   set total 0.0
   foreach name $names {
     set distance 0.0
     foreach corner $::corners {
-      set distance [expr {max($distance, abs([offset $name $corner] - [dict get $::offsets $name plan $corner]))}]
+      set offset [offset $name $corner]
+      set excess [tcl::mathop::+ {*}[offset_excess $name $corner $offset]]
+      set distance [expr {max($distance, abs($offset - [dict get $::offsets $name plan $corner]) + 10.0 * $excess)}]
     }
     set worst [expr {max($worst, $distance)}]
     set total [expr {$total + $distance}]
@@ -430,22 +456,63 @@ proc restore {inst loads} {
   }
 }
 
+# Masters that a cell of a branch is tried as
+proc swap_masters {inst} {
+  # Pair buffers and the cells of a spaced element drive long wires
+  if {[regexp {_macro_pair_\d+$|_delay_\d+_\d+$} [$inst getName]]} {
+    return $::env(ECO_PAIR_MASTERS)
+  }
+  return [concat $::env(ECO_DELAY_MASTERS) bypass]
+}
+
+# A net whose pins a trial changed loses its extracted wires to the placement
+# estimate for the rest of the session. Before a search, every trial's
+# change is made and undone once, and each pin's offset is then corrected by
+# what the estimate misses against the extraction, so that the first score
+# and every trial are judged alike. Without this, a search on a branch 0.1 ns
+# past plan kept the cells it started from, scoring them 0.029 ns.
+proc calibrate {names cells} {
+  set ::corrections {}
+  set extracted {}
+  foreach name $names {
+    foreach corner $::corners {
+      dict set extracted $name $corner [offset $name $corner]
+    }
+  }
+  foreach inst $cells {
+    set current [[$inst getMaster] getName]
+    foreach master [swap_masters $inst] {
+      if {$master eq "bypass"} {
+        restore $inst [bypass $inst]
+      } elseif {$master ne $current} {
+        replace_cell [$inst getName] $master
+      }
+    }
+    replace_cell [$inst getName] $current
+  }
+  set corrections {}
+  foreach name $names {
+    foreach corner $::corners {
+      dict set corrections $name $corner [expr {[dict get $extracted $name $corner] - [offset $name $corner]}]
+    }
+  }
+  set ::corrections $corrections
+  puts [format "%-40s estimate corrected by %s" [lindex $names 0] [join [lmap corner $::corners {
+    format "%+.3f ns at %s" [dict get $corrections [lindex $names 0] $corner] $corner
+  }] ", "]]
+}
+
 # Each cell of a branch is tried as each master of its kind, and a delay cell
 # also taken out, one change at a time. The change that brings the branch's
 # offsets nearest their plan at both corners is kept, until none gains 3 ps.
 proc swap_search {names cells} {
+  calibrate $names $cells
   set error [plan_error $names]
   for {set round 0} {$round < 2 * [llength $cells]} {incr round} {
     set best [list $error {} {}]
     foreach inst $cells {
       set current [[$inst getMaster] getName]
-      # Pair buffers and the cells of a spaced element drive long wires
-      if {[regexp {_macro_pair_\d+$|_delay_\d+_\d+$} [$inst getName]]} {
-        set masters $::env(ECO_PAIR_MASTERS)
-      } else {
-        set masters [concat $::env(ECO_DELAY_MASTERS) bypass]
-      }
-      foreach master $masters {
+      foreach master [swap_masters $inst] {
         if {$master eq $current} {
           continue
         }
@@ -510,16 +577,23 @@ if {$step eq "func"} {
   flush $handle
 
   # CLOCK ECO
-  # Only a block whose before-reports found an offset outside its band has
-  # its scheduled branches retuned. A search over branches that are in band
-  # moved two B_CLK pairs 0.12 ns off plan on a block that needed hold alone.
-  set retune [regexp -line {^needed: \S+ \S+ offset } [read [open $reports/09_eco_needs.txt]]]
-  puts "clock ECO: [expr {$retune ? {offsets outside their band} : {every offset in band, branches left alone}}]"
-  if {$retune} {
-    # READ REGISTERS
-    # The read registers' own branch is set later, so that the latest B_CLK
-    # is on plan against them; earlier pins are set later by cells of their own.
-    set read_pins [lmap name [dict keys $offsets] { expr {[string match */B_CLK $name] ? $name : [continue]} }]
+  # Only the branches of offsets that a before-report names are retuned. A
+  # search over branches that are in band moved two B_CLK pairs 0.12 ns off
+  # plan on a block that needed hold alone.
+  set named {}
+  foreach {line pin} [regexp -all -inline -line {^needed: \S+ \S+ offset (\S+) } [read [open $reports/09_eco_needs.txt]]] {
+    dict set named $pin 1
+  }
+  puts "clock ECO: [expr {[dict size $named] ? "[dict size $named] offsets outside their limits" : {every offset within its limits, branches left alone}}]"
+  proc any_named {names} {
+    return [llength [lmap name $names { expr {[dict exists $::named $name] ? $name : [continue]} }]]
+  }
+
+  # READ REGISTERS
+  # The read registers' own branch is set later, so that the latest B_CLK
+  # is on plan against them; earlier pins are set later by cells of their own.
+  set read_pins [lmap name [dict keys $offsets] { expr {[string match */B_CLK $name] ? $name : [continue]} }]
+  if {[any_named $read_pins]} {
     set read_root [[$block findInst $::env(ECO_READ_ROOT)] findITerm X]
     set needed [lmap corner $corners {
       expr {[tcl::mathfunc::max {*}[lmap name $read_pins { offset $name $corner }]] - [dict get $offsets [lindex $read_pins 0] plan $corner]}
@@ -541,33 +615,38 @@ if {$step eq "func"} {
         add_element [pin_name $name] $element [list [sta::sta_to_db_pin [sta::find_pin $name]]]
       }
     }
+  }
 
-    # LANE REGISTERS
-    # Registers timed against the forwarded clock's port share one branch.
-    # When their mean is short of plan, delay cells go in front of all of them.
-    set late_pins [lmap name [dict keys $offsets] { expr {[dict get $offsets $name kind] eq "port" ? $name : [continue]} }]
-    if {[llength $late_pins]} {
-      set needed [lmap corner $corners {
-        set total 0.0
-        foreach name $late_pins {
-          set total [expr {$total + [dict get $offsets $name plan $corner] - [offset $name $corner]}]
-        }
-        expr {$total / [llength $late_pins]}
-      }]
-      puts [format "lane registers short of plan by %.3f ns at slow and %.3f ns at fast" {*}$needed]
-      if {max([lindex $needed 0], [lindex $needed 1]) >= $::env(SKEW_TOLERANCE)} {
-        set loads [lmap name $late_pins { sta::sta_to_db_pin [sta::find_pin $name] }]
-        foreach element [element_set {*}$needed] {
-          add_element lane_registers $element $loads
-        }
+  # LANE REGISTERS
+  # Registers timed against the forwarded clock's port share one branch.
+  # When their mean is short of plan, delay cells go in front of all of them.
+  # When it is past plan, the swaps below take delay out, by a faster master
+  # or a delay cell taken out of the branch.
+  set late_pins [lmap name [dict keys $offsets] { expr {[dict get $offsets $name kind] eq "port" ? $name : [continue]} }]
+  if {[any_named $late_pins]} {
+    set needed [lmap corner $corners {
+      set total 0.0
+      foreach name $late_pins {
+        set total [expr {$total + [dict get $offsets $name plan $corner] - [offset $name $corner]}]
+      }
+      expr {$total / [llength $late_pins]}
+    }]
+    puts [format "lane registers short of plan by %.3f ns at slow and %.3f ns at fast" {*}$needed]
+    if {max([lindex $needed 0], [lindex $needed 1]) >= $::env(SKEW_TOLERANCE)} {
+      set loads [lmap name $late_pins { sta::sta_to_db_pin [sta::find_pin $name] }]
+      foreach element [element_set {*}$needed] {
+        add_element lane_registers $element $loads
       }
     }
+  }
+  if {[dict size $named]} {
     legalize $cells_before
     annotate
 
     # SWAPS
     # Pins that share a pair buffer are tuned together, and every B_CLK pin
-    # together with the read registers' branch
+    # together with the read registers' branch. Only groups with a named pin
+    # are searched.
     set groups {}
     foreach name [dict keys $offsets] {
       set cells [branch_cells $name]
@@ -580,6 +659,7 @@ if {$step eq "func"} {
         dict set group_cells $key [$inst getName] $inst
       }
     }
+    set groups [dict filter $groups script {key names} { any_named $names }]
     foreach inst [$block getInsts] {
       if {[string match read_registers_delay_* [$inst getName]]} {
         dict set group_cells read [$inst getName] $inst
@@ -719,6 +799,126 @@ if {$step eq "shift"} {
   write_db $::env(ECO_OUTPUT)
 }
 
+# FIGURES BEHIND THE LIMITS
+proc check_types {args} {
+  sta::redirect_string_begin
+  report_check_types {*}$args -violators -digits 3
+  return [sta::redirect_string_end]
+}
+
+proc violations {text} {
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+
+# Loads of a driver's net, antenna diodes aside
+proc fanout_loads {name} {
+  set term [sta::sta_to_db_pin [sta::find_pin $name]]
+  if {$term in {"" NULL}} {
+    set term [$::block findBTerm $name]
+  }
+  set loads 0
+  foreach load [[$term getNet] getITerms] {
+    if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne $::env(ANTENNA_DIODE)} {
+      incr loads
+    }
+  }
+  foreach port [[$term getNet] getBTerms] {
+    if {[$port getIoType] eq "OUTPUT"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc is_buffer {master} {
+  if {![info exists ::buffers($master)]} {
+    set cells [get_lib_cells -quiet */$master]
+    set ::buffers($master) [expr {[llength $cells] && [get_property [lindex $cells 0] is_buffer]}]
+  }
+  return $::buffers($master)
+}
+
+proc drives_clock {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [llength [get_property [sta::find_pin [$inst getName]/[[$term getMTerm] getName]] clocks]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Clock pin of the register that a pin belongs to
+proc clock_pin {pin} {
+  foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $other is_register_clock]} {
+      return $other
+    }
+  }
+  return ""
+}
+
+# Clock arrival at a register's clock pin midway between early and late, in ns
+proc clock_time {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+
+# Register clock pins below a clock mux, through buffers, gates and delay cells
+proc domain_registers {mux} {
+  set frontier [list [[[$::block findInst $mux] findITerm X] getNet]]
+  set seen {}
+  set pins {}
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        set master [$inst getMaster]
+        if {[$term getIoType] ne "INPUT" || [$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential] && [$master getName] ne "sg13g2_slgcp_1"} {
+          lappend pins [sta::find_pin "[$inst getName]/[[$term getMTerm] getName]"]
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {![llength $pins]} {
+    error "no register below $mux"
+  }
+  return $pins
+}
+
+# Hold buffers, named as repair_timing names them, in percent of the
+# standard-cell area: macros, fill and spare cells are left out
+proc hold_buffer_share {} {
+  set um2 [expr {double($::um) ** 2}]
+  set cells 0.0
+  set hold 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [$master isFiller] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / $um2}]
+    set cells [expr {$cells + $area}]
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      set hold [expr {$hold + $area}]
+    }
+  }
+  return [expr {100.0 * $hold / $cells}]
+}
+
 # ONE MODE AND CORNER ON EXTRACTED ROUTES
 if {$step eq "report"} {
   set corner $::env(ECO_CORNER)
@@ -731,21 +931,211 @@ if {$step eq "report"} {
   }
 
   # NEED FOR AN ECO
-  # An offset outside the schedule check's band, or a setup or hold slack
-  # below zero, at this corner in this mode
+  # Every limit that sign-off or one of our own checks holds at this corner
+  # in this mode. Each figure is listed, and each limit broken is a need.
   set needs {}
+  puts $handle "\nLimits"
+
+  # SKEW SCHEDULE
   dict for {pin entry} $offsets {
-    set distance [expr {[offset $pin $corner] - [dict get $entry plan $corner]}]
-    if {abs($distance) > $::env(ECO_BAND)} {
-      lappend needs [format "offset %s %+.3f ns from plan" $pin $distance]
+    set offset [offset $pin $corner]
+    lassign [offset_excess $pin $corner $offset] band limit need
+    if {$band > 0.0} {
+      lappend needs [format "offset %s %+.3f ns from plan" $pin [expr {$offset - [dict get $entry plan $corner]}]]
+    }
+    if {$limit > 0.0} {
+      lappend needs [format "offset %s %+.3f ns, over the %.2f ns limit" $pin $offset $::env(OFFSET_LIMIT)]
+    }
+    if {$need > 0.0} {
+      lappend needs [format "offset %s %+.3f ns, under the lane registers' need of %+.3f ns" $pin $offset $::env(LANE_OFFSET_NEED_FAST)]
     }
   }
+
+  # SLACK
+  # Setup and hold include recovery, removal and clock gating
   foreach side {max min} check {setup hold} {
     set slack [sta::worst_slack -$side -corner $corner]
     if {$slack < 0.0} {
       lappend needs [format "%s %+.3f ns, %d endpoints" $check $slack [sta::endpoint_violation_count $side]]
     }
   }
+  set count [violations [check_types -min_pulse_width -min_period]]
+  puts $handle "  pulse width and period: $count pins below their minimum"
+  if {$count} {
+    lappend needs "pulse width or period below the minimum at $count pins"
+  }
+
+  # ELECTRICAL
+  # Slew and capacitance as the libraries and constraints limit them.
+  # Fanout leaves the antenna diodes out, as sign-off does, which counts them
+  # as capacitance only.
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set text [check_types -max_fanout]
+  set rows [regexp -all -inline -line {^(\S+)\s+(\d+)\s+\d+\s.*\(VIOLATED\)\s*$} $text]
+  if {[llength $rows] / 3 != [violations $text]} {
+    error "cannot read [violations $text] fanout violators from:\n$text"
+  }
+  set fanout {}
+  foreach {line pin limit} $rows {
+    set loads [fanout_loads $pin]
+    if {$loads > $limit} {
+      lappend fanout [list $loads $pin $limit]
+    }
+  }
+  set fanout [lsort -integer -decreasing -index 0 $fanout]
+  puts $handle "  slew, capacitance: $slew and $capacitance pins over their limits"
+  puts $handle "  fanout: [llength $rows] drivers over the limit with antenna diodes, [llength $fanout] without"
+  if {$slew} {
+    lappend needs "slew over the limit at $slew pins"
+  }
+  if {$capacitance} {
+    lappend needs "capacitance over the limit at $capacitance pins"
+  }
+  if {[llength $fanout]} {
+    lassign [lindex $fanout 0] loads pin limit
+    lappend needs [format "fanout over the limit at %d drivers, %s with %d loads, limit %d" [llength $fanout] $pin $loads $limit]
+  }
+
+  # PORT BUFFERS
+  # A buffer between each signal port and the logic, antenna diodes aside.
+  # The clock ports meet the clock muxes at the roots of the trees.
+  set bare {}
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] ne "SIGNAL" || [$port getNet] eq "NULL"} {
+      continue
+    }
+    foreach term [[$port getNet] getITerms] {
+      set master [[[$term getInst] getMaster] getName]
+      if {$master ne $::env(ANTENNA_DIODE) && ![is_buffer $master] && ![drives_clock [$term getInst]]} {
+        lappend bare [$port getName]
+        break
+      }
+    }
+  }
+  puts $handle "  port buffers: [llength $bare] ports meet logic without one"
+  if {[llength $bare]} {
+    lappend needs "port-buffer missing at [llength $bare] ports: [join [lrange $bare 0 4] {, }]"
+  }
+
+  # PORT SKEW
+  # Registers on timed port paths, but those that the schedule clocks apart,
+  # against the mean arrival of their clock, from which the port budgets count
+  set port_registers {}
+  foreach {side ports count} [list -from [all_inputs -no_clocks] 1 -to [all_outputs] 100] {
+    foreach path [find_timing_paths $side $ports -path_delay max -group_path_count 100000 -endpoint_path_count $count -unique_paths_to_endpoint] {
+      set clock [get_property $path [expr {$side eq "-from" ? "endpoint_clock" : "startpoint_clock"}]]
+      set other [get_property $path [expr {$side eq "-from" ? "startpoint_clock" : "endpoint_clock"}]]
+      if {$clock in {"" NULL} || $other in {"" NULL}} {
+        continue
+      }
+      set pin [clock_pin [get_property $path [expr {$side eq "-from" ? "endpoint" : "startpoint"}]]]
+      if {$pin ne "" && ![dict exists $scheduled [get_full_name $pin]]} {
+        dict set port_registers [get_name $clock] [get_full_name $pin] 1
+      }
+    }
+  }
+  dict for {clock pins} $port_registers {
+    set mean [mean_clock_arrival $clock]
+    set worst {0.0 ""}
+    foreach pin [dict keys $pins] {
+      set distance [expr {abs([arrival $pin $corner] - $mean)}]
+      if {$distance >= [lindex $worst 0]} {
+        set worst [list $distance $pin]
+      }
+    }
+    set limit [expr {max($::env(ECO_PORT_SKEW_SHARE) * [get_property [get_clocks $clock] period], $::env(ECO_PORT_SKEW_FLOOR))}]
+    puts $handle [format "  port skew %s: %.3f ns at %s, %d registers, mean %.3f ns, limit %.3f ns" $clock {*}$worst [dict size $pins] $mean $limit]
+    if {[lindex $worst 0] > $limit} {
+      lappend needs [format "port-skew %s %.3f ns at %s, over %.3f ns" $clock {*}$worst $limit]
+    }
+  }
+
+  # CLOCK-PIN SLEW
+  # Sign-off holds it at typical only
+  if {$corner eq "typical"} {
+    set worst {0.0 ""}
+    set over 0
+    foreach pin [all_registers -clock_pins] {
+      if {![llength [get_property $pin clocks]]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $::env(ECO_CLOCK_SLEW)} {
+        incr over
+      }
+      if {$slew >= [lindex $worst 0]} {
+        set worst [list $slew [get_full_name $pin]]
+      }
+    }
+    puts $handle [format "  clock-pin slew: %.3f ns at %s, %d pins over %.3f ns" {*}$worst $over $::env(ECO_CLOCK_SLEW)]
+    if {$over} {
+      lappend needs [format "clock-pin slew %.3f ns at %s, %d pins over %.3f ns" {*}$worst $over $::env(ECO_CLOCK_SLEW)]
+    }
+  }
+
+  # CLOCK TREES
+  # As our own clock-tree check holds them at slow and fast: insertion to
+  # every register, skew within a domain apart from the schedule in func,
+  # and in shift each domain's mean arrival against the line domain's
+  if {$corner ne "typical"} {
+    set sinks {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      set clocks [get_property $pin clocks]
+      # Spare flops keep their clock pin tied low
+      if {[string match spare_* [get_full_name $pin]]} {
+        if {[llength $clocks]} {
+          lappend needs "clock-tree [get_full_name $pin] is a spare flop on [get_name [lindex $clocks 0]]"
+        }
+        continue
+      }
+      if {[llength $clocks] > 1} {
+        lappend needs "clock-tree [get_full_name $pin] reached by [llength $clocks] clocks"
+      }
+      if {[llength $clocks] == 1} {
+        dict lappend sinks [get_name [lindex $clocks 0]] $pin
+      }
+    }
+    dict for {clock pins} $sinks {
+      set times [lmap pin $pins { list [clock_time $pin] [get_full_name $pin] }]
+      set latest [lindex [lsort -real -index 0 $times] end]
+      puts $handle [format "  insertion %s: %.3f ns at %s, limit %.2f ns" $clock {*}$latest $::env(INSERTION_LIMIT)]
+      if {[lindex $latest 0] > $::env(INSERTION_LIMIT)} {
+        lappend needs [format "insertion %s %.3f ns at %s, over %.2f ns" $clock {*}$latest $::env(INSERTION_LIMIT)]
+      }
+      set window [lsort -real -index 0 [lmap time $times { expr {[dict exists $scheduled [lindex $time 1]] ? [continue] : $time} }]]
+      if {$mode eq "func" && [llength $window]} {
+        set skew [expr {[lindex $window end 0] - [lindex $window 0 0]}]
+        puts $handle [format "  skew %s: %.3f ns over %d unscheduled pins, limit %.2f ns" $clock $skew [llength $window] $::env(CLOCK_SKEW_LIMIT)]
+        if {$skew > $::env(CLOCK_SKEW_LIMIT)} {
+          lappend needs [format "skew %s %.3f ns, %s to %s, over %.2f ns" $clock $skew [lindex $window 0 1] [lindex $window end 1] $::env(CLOCK_SKEW_LIMIT)]
+        }
+      }
+    }
+    if {$mode eq "shift"} {
+      set means {}
+      foreach domain {line readout apb} {
+        set times [lmap pin [domain_registers ${domain}_clock_mux.mux] { clock_time $pin }]
+        dict set means $domain [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      }
+      foreach domain {readout apb} {
+        set gap [expr {[dict get $means line] - [dict get $means $domain]}]
+        puts $handle [format "  balance %s: mean %.3f ns from the line domain's, limit %.2f ns" $domain $gap $::env(SHIFT_BALANCE_$corner)]
+        if {abs($gap) > $::env(SHIFT_BALANCE_$corner)} {
+          lappend needs [format "balance %s mean %+.3f ns from the line domain's, over %.2f ns" $domain $gap $::env(SHIFT_BALANCE_$corner)]
+        }
+      }
+    }
+  }
+
+  # HOLD BUFFERS
+  # Their area against the standard-cell area, as our own check counts it
+  set share [hold_buffer_share]
+  puts $handle [format "  hold buffers: %.2f%% of the standard-cell area, limit %s%%" $share $::env(HOLD_BUFFER_LIMIT)]
+  if {$share >= $::env(HOLD_BUFFER_LIMIT)} {
+    lappend needs [format "hold-buffer area %.2f%% of the standard-cell area, limit %s%%" $share $::env(HOLD_BUFFER_LIMIT)]
+  }
+
   puts $handle ""
   if {![llength $needs]} {
     puts $handle "needed: nothing"

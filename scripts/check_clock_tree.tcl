@@ -1,8 +1,8 @@
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set database $::env(CHECK_DB)
-set skew_limit 0.6
-set insertion_limit 2.7
+set skew_limit $::env(CLOCK_SKEW_LIMIT)
+set insertion_limit $::env(INSERTION_LIMIT)
 set failures 0
 
 proc verdict {ok text} {
@@ -111,7 +111,7 @@ dict for {clock pins} $sinks {
 # two domains holds while their mean arrivals differ by less than a
 # register's clock to Q less the hold uncertainty.
 if {$mode eq "shift"} {
-  set balance [dict get {slow 0.32 fast 0.12} $corner]
+  set balance $::env(SHIFT_BALANCE_$corner)
   set block [ord::get_db_block]
   set means {}
   foreach domain {line readout apb} {

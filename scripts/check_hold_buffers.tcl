@@ -1,5 +1,5 @@
 set database $::env(CHECK_DB)
-set limit_pct 8.0
+set limit_pct $::env(HOLD_BUFFER_LIMIT)
 
 read_db $database
 set block [ord::get_db_block]
