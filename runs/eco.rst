@@ -21,8 +21,8 @@ Each step is an OpenROAD session of its own:
      - what it does
    * - report, before
      - one a session
-     - func and shift at slow and at fast on ``09_route.odb``, each with
-       its verdict (next section)
+     - func and shift at slow, fast and typical on ``09_route.odb``, each
+       with its verdict (next section)
    * - parasitics
      - slow and fast
      - extraction of ``09_route.odb``, SPEF for each corner, no database
@@ -40,8 +40,8 @@ Each step is an OpenROAD session of its own:
        without wires, detailed route, antenna repair
    * - report, after
      - one a session
-     - func and shift at slow and at fast on the routed result, which
-       becomes ``09_eco.odb`` only if none of them needs anything
+     - func and shift at slow, fast and typical on the routed result,
+       which becomes ``09_eco.odb`` only if none of them needs anything
 
 - Parasitics are extracted by OpenRCX with the kit's rules, with the
   capacitance scaled by 1.12 at slow and 0.88 at fast as sign-off does.
@@ -63,18 +63,91 @@ When the block needs an ECO
 ---------------------------
 
 A build needs the ECO when one of the before-reports (one mode and one
-corner each, on extracted routes) shows any of these:
+corner each, on extracted routes) breaks a limit that sign-off or one of our
+own checks holds there. Each report lists its figures under ``Limits`` and
+names each broken limit in a ``needed:`` line that starts with its kind.
 
-- a skew-schedule offset more than 0.1 ns from its plan at that corner (the
-  band of the schedule check),
-- a hold slack below zero,
-- a setup slack below zero.
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - limit
+     - corners
+     - held by
+     - repaired by
+   * - ``offset``
+     - within the band of plan, at most the offset limit, and the lane
+       registers at least their need at fast
+     - slow, fast
+     - skew-schedule check
+     - clock ECO: delay cells added, masters swapped, delay cells taken out
+   * - ``setup``, ``hold``
+     - worst slack, recovery, removal and gating included, at least 0
+     - all
+     - sign-off
+     - ``repair_timing``, delay cells in front of leftovers
+   * - ``pulse``
+     - pulse width and period checks met
+     - all
+     - sign-off
+     - none
+   * - ``slew``, ``capacitance``
+     - the libraries' and the constraints' limits
+     - all
+     - sign-off
+     - ``repair_design``, drivers sized up or buffered
+   * - ``fanout``
+     - the constraints' limit, antenna diodes left out
+     - all
+     - sign-off
+     - ``repair_design``
+   * - ``port-buffer``
+     - a buffer between each signal port and the logic; clock ports meet
+       their clock muxes
+     - all
+     - sign-off
+     - none
+   * - ``port-skew``
+     - registers on timed port paths, the lane registers aside, within the
+       larger of a share of the period and a floor of the mean arrival
+     - all
+     - sign-off
+     - none
+   * - ``clock-pin``
+     - clock-pin slew
+     - typical
+     - sign-off
+     - none
+   * - ``insertion``, ``skew``, ``balance``
+     - insertion delay, skew within a domain in func, the domains' mean
+       arrivals in shift
+     - slow, fast
+     - clock-tree check
+     - none
+   * - ``hold-buffer``
+     - hold-buffer area in percent of the standard-cell area
+     - all
+     - hold-buffer check
+     - none
+
+The values are settings, stated once: ``SKEW_BAND``, ``OFFSET_LIMIT``,
+``LANE_OFFSET_NEED_FAST``, ``CLOCK_SKEW_LIMIT``, ``INSERTION_LIMIT``,
+``SHIFT_BALANCE_slow`` and ``_fast`` and ``HOLD_BUFFER_LIMIT`` in
+``flow/cts.mk``, which our clock and hold-buffer checks read too, and
+``ECO_CLOCK_SLEW``, ``ECO_PORT_SKEW_SHARE`` and ``ECO_PORT_SKEW_FLOOR`` in
+``flow/eco.mk`` for sign-off's limits that no library or constraint states.
 
 Each report ends with one ``needed:`` line per need, or ``needed:
 nothing``. A report without that line stops the stage. When no report needs
 anything, ``09_eco.odb`` is a copy of ``09_route.odb`` and
 ``reports/09_eco.rpt`` says so. Otherwise the needs go to
-``reports/09_eco_needs.txt`` and the repair steps run.
+``reports/09_eco_needs.txt``. A need of a kind that no step repairs
+(``ECO_REPAIRS`` lists those that one does) stops the stage at once, with
+the need listed. Otherwise the repair steps run.
+
+``make eco-report ECO_REPORT_INPUT=FILE ECO_REPORT_TAG=NAME`` runs the same
+six reports on any routed database, the final one by default, and fails on
+any need.
 
 The same verdicts judge the after-reports. The gate was seen to fail on
 release 1.1's before-reports given as after-reports (``eco: needs left
@@ -355,12 +428,236 @@ noted above was the reference register. The stage took 10 min 44 s, 5 min
 
 The clean build of the fixed commit is release 1.2 (``runs/release_1_2.rst``).
 
+Needs as wide as sign-off
+-------------------------
+
+Up to release 1.2 a report raised a need only for an offset more than
+0.1 ns from plan or a setup or hold slack below zero. Slew, capacitance and
+fanout, the 1.2 ns offset limit, the lanes' need at fast and every clock
+tree limit raised none, and the lane retune only added delay. A block with
+its lanes inside their band but over 1.2 ns, or with a net over its
+capacitance limit on a path with slack, passed the stage as needing nothing
+and failed the skew-schedule check or sign-off later. Both were built from
+release 1.2's routed block and judged by the stage before and after the fix
+(``build/scratch``, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed block
+     - report before the fix, func, slow
+     - reports after the fix
+   * - lanes late: ``lane_registers_delay_0`` moved 27 um away from the
+       lane registers, its two nets routed again
+     - lanes +1.216 ns, ``needed: nothing``
+     - 4 needs, ``needed: func slow offset
+       lanes[0].serializer.lane_d$_DFF_PN0_/CLK +1.216 ns, over the 1.20 ns
+       limit`` and the other three lanes
+   * - long net: two spare buffers in the readout and bank 2 writer
+       clusters on the output of ``apb_front.hold_write_data[21]``
+       (sg13g2_sdfrbpq_1, 0.3 pF limit), 0.321 pF at slow with +8.205 ns
+       on its worst path; and six spare gate inputs on
+       ``hold_write_data[11]``, nine loads
+     - ``pins over their limits: 0 slew, 1 capacitance``, ``needed:
+       nothing``
+     - 8 needs: ``capacitance over the limit at 1 pins`` in func and shift
+       at slow, ``fanout over the limit at 1 drivers,
+       apb_front.hold_write_data[11]$_DFFE_PP_/Q with 9 loads, limit 8`` in
+       every report
+
+The fix:
+
+- Each report judges every limit that sign-off or our own checks hold at
+  its corner, lists the figures under ``Limits`` and names each broken
+  limit in a ``needed:`` line (When the block needs an ECO). The reports
+  run at typical too, where sign-off holds clock-pin slew.
+- The lanes' need at fast is ``LANE_OFFSET_NEED_FAST``, the setting that
+  the skew-schedule check holds them to. The clock-tree and hold-buffer
+  checks read their limits from the same settings as the stage.
+- Only the branches of offsets that a need names are retuned. The swap
+  search adds ten times an offset's excess over its limits to its distance
+  from plan, so a branch past its limit takes delay out, by a faster master
+  or a delay cell taken out of the branch.
+- A need of a kind that no step repairs stops the stage before the repair.
+
+On release 1.2's routed block the six reports match sign-off's figures of
+the release run: port skew 0.214, 0.081 and 0.130 ns for ``clk_line`` in
+func at slow, fast and typical over 279 registers, 0.306, 0.155 and
+0.186 ns for ``scan_clk`` in shift over 7,915, clock-pin slew 95 ps at
+typical, and the clock checks' insertion, skew and shift balance to the
+picosecond.
+
+Retuning on mixed parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first repair of the late lanes kept the branch it started from::
+
+   lane registers short of plan by -0.098 ns at slow and -0.009 ns at fast
+   lane_registers_delay_2                   sg13g2_dlygate4sd2_1 to sg13g2_dlygate4sd1_1, score 0.351 ns
+   lane_registers_delay_2                   sg13g2_dlygate4sd1_1 to sg13g2_dlygate4sd2_1, score 0.029 ns
+
+A trial that changes a cell's pins (a bypass above all) leaves its nets on
+the placement estimate for the rest of the session, which put the lanes
+0.085 ns earlier at slow than the extraction. The search's first score was
+taken on extracted wires and the later ones on estimates, so the cells it
+started from won back at 0.029 ns. The search now makes and undoes each trial
+once before it starts, and corrects each offset by what the estimate misses
+on the branch. That run was not finished: the shift session stopped on a
+Tcl error after the script was edited while it ran.
+
+Repairs
+~~~~~~~
+
+Each was run with 4 threads, ``make -o build/scratch/X/09_route.odb
+build/scratch/X/09_eco.odb FLOW_DIR=build/scratch/X THREADS=4
+ROUTE_THREADS=4``.
+
+Lanes late (15 min 18 s)::
+
+   lanes[0].serializer.lane_d$_DFF_PN0_/CLK estimate corrected by +0.085 ns at slow, +0.028 ns at fast
+   lane_registers_delay_2                   sg13g2_dlygate4sd2_1 to sg13g2_dlygate4sd1_1, score 0.044 ns
+   ...
+   router markers: 0
+   eco: every need of reports/09_eco_needs.txt met
+
+Long net and fanout (16 min 41 s)::
+
+   [INFO RSZ-0035] Found 8 fanout violations.
+   [INFO RSZ-0036] Found 1 capacitance violations.
+   [INFO RSZ-0038] Inserted 11 buffers in 9 nets.
+   drivers sized up for slew and capacitance: 0
+   ...
+   router markers: 0
+   eco: every need of reports/09_eco_needs.txt met
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (stage reports)
+     - lanes late, before
+     - lanes late, after
+     - long net, before
+     - long net, after
+   * - lane offsets, slow / fast, ns
+     - +1.216 / +0.521
+     - +1.137 / +0.484
+     - +1.180 / +0.511
+     - +1.180 / +0.511
+   * - func setup, slow, ns
+     - +0.555
+     - +0.554
+     - +0.555
+     - +0.554
+   * - func hold, slow / fast, ns
+     - +0.008 / +0.014
+     - +0.181 / +0.062
+     - +0.008 / +0.014
+     - +0.177 / +0.062
+   * - shift hold, slow / fast, ns
+     - +0.008 / +0.014
+     - +0.181 / +0.063
+     - +0.008 / +0.014
+     - +0.177 / +0.063
+   * - pins over capacitance, drivers over fanout, slow
+     - 0, 0
+     - 0, 0
+     - 1, 1
+     - 0, 0
+   * - hold buffers, share of cell area
+     - 1.01%
+     - 1.03%
+     - 1.01%
+     - 1.03%
+   * - router markers after the repair
+     -
+     - 0
+     -
+     - 0
+
+With the committed scripts, ``make eco-report`` gave each scratch block's
+needs again before its repair, and ``eco-report: nothing needed`` on each
+``09_eco.odb``. The lanes at +0.484 ns at fast keep the need of 0.48 ns by
+4 ps. No chain
+of the kit's delay cells puts them nearer both plans, since the cells keep
+about 0.43 of their slow delay at fast.
+
+Needs that fire on bad input
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-report`` on release 1.2's routed block with each new limit set
+just under the block's own figure (``LANE_OFFSET_NEED_FAST=0.52
+OFFSET_LIMIT=1.17 ECO_CLOCK_SLEW=0.09 ECO_PORT_SKEW_SHARE=0.02
+ECO_PORT_SKEW_FLOOR=0.2 INSERTION_LIMIT=2.45 CLOCK_SKEW_LIMIT=0.45
+SHIFT_BALANCE_slow=0.1 HOLD_BUFFER_LIMIT=1``) named 21 needs, among
+them::
+
+   needed: func slow offset lanes[3].serializer.lane_d$_DFF_PN0_/CLK +1.180 ns, over the 1.17 ns limit
+   needed: func slow port-skew clk_line 0.214 ns at banks[0].bank.capture.pin_valid$_DFF_PN0_/CLK, over 0.200 ns
+   needed: func slow skew clk_line 0.485 ns, apb_regs.mask[149]$_DFFE_PN0P_/CLK to banks[3].bank.capture.tag_due[2][5]$_DFFE_PP_/CLK, over 0.45 ns
+   needed: func slow insertion clk_ro 2.467 ns at lanes[3].serializer.lane_d$_DFF_PN0_/CLK, over 2.45 ns
+   needed: func slow hold-buffer area 1.01% of the standard-cell area, limit 1%
+   needed: func fast offset lanes[3].serializer.lane_d$_DFF_PN0_/CLK +0.511 ns, under the lane registers' need of +0.520 ns
+   needed: func typical clock-pin slew 0.095 ns at lanes[3].serializer.lane_d$_DFF_PN0_/CLK, 6 pins over 0.090 ns
+   needed: shift slow balance apb mean -0.148 ns from the line domain's, over 0.10 ns
+   eco-report: 21 needs on build/flow/09_route.odb
+
+A spare gate's input joined straight to the net of ``apb_pwdata[0]``
+gave ``needed: func slow port-buffer missing at 1 ports: apb_pwdata[0]``
+in each of the six reports. The two scratch blocks above showed the
+offset limit, capacitance and fanout needs.
+
+Kinds that no step repairs stop the stage at once. With clock-pin slew
+held to 90 ps and port skew to 0.2 ns, on a copy of the release block::
+
+   eco: needs that no step of the stage repairs
+   needed: func slow port-skew clk_line 0.214 ns at banks[0].bank.capture.pin_valid$_DFF_PN0_/CLK, over 0.200 ns
+   needed: func typical clock-pin slew 0.095 ns at lanes[3].serializer.lane_d$_DFF_PN0_/CLK, 6 pins over 0.090 ns
+   needed: shift typical clock-pin slew 0.095 ns at lanes[3].serializer.lane_d$_DFF_PN0_/CLK, 6 pins over 0.090 ns
+   make: *** [flow/eco.mk:89: build/scratch/c/09_eco.odb] Error 1
+
+Release 1.2
+~~~~~~~~~~~
+
+In this worktree's copy of the release build, ``make
+build/flow/10_final.odb THREADS=4 ROUTE_THREADS=4`` ran the six reports
+again, since the stage's scripts and settings changed::
+
+   eco report shift typical before: 27 s
+   eco: nothing needed, 09_eco.odb is 09_route.odb
+
+``09_eco.odb`` equals ``09_route.odb`` (``cmp``), and ``10_final.odb``
+kept its hash, 858f72fe3eba11abe2d9e60bd7f2082ece5ceae839d5ae376238fdebeaba2132,
+since the final stage's inputs did not change. The first such run also
+routed again, because the route stage's settings record its thread count
+(8 in the release build); with 4 threads it wrote ``09_route.odb`` byte for
+byte as before (1,352 s). ``make eco-report`` on the final database, with
+its fill, needed nothing as well.
+
+The clock-tree and hold-buffer checks, which now read their limits from
+``flow/cts.mk``, gave the release run's lines on sign-off's parasitics
+(``check_clock_tree: clean`` in both modes at both corners, ``PASS hold
+buffers take 1.01% of the standard-cell area, limit 8%``). With
+``CLOCK_SKEW_LIMIT=0.45``, ``SHIFT_BALANCE_fast=0.04`` and
+``HOLD_BUFFER_LIMIT=1`` they failed on ``clk_line`` skew (0.485 ns), the
+APB domain in shift at fast (-0.046 ns) and the hold buffers (1.01%).
+
 Open
 ----
 
 - The offsets after the route differ from the functional session's
-  estimates by up to 0.016 ns at slow and 0.008 ns at fast on the lanes.
-  The search aims at the plan, not at the middle of the band.
+  estimates by up to 0.016 ns at slow and 0.008 ns at fast on the lanes
+  (0.002 and 0.002 ns on the late lanes above). The search aims at the
+  plan, not at the middle of what the limits allow, so the late lanes came
+  out 4 ps over their need at fast.
+- ``repair_design`` counts antenna diodes as fanout, so every repair buffers
+  the nets that carry many diodes (9 buffers in 7 nets on the late lanes),
+  where neither sign-off nor the stage sees a need.
+- The pulse-width and period need was seen to count violators only in a
+  session of its own, with a 4 ns minimum pulse width set on ``clk_line``
+  (16,670 pins), not through the stage.
+- ``scripts/check_skew_schedule.tcl`` states its band and offset limit
+  itself; ``SKEW_BAND`` and ``OFFSET_LIMIT`` hold the same figures for the
+  stage.
 - ``A_CLK`` of bank 0 sits at -0.364 ns at fast against -0.41 ns of plan,
   inside the band but not improved by the swap search.
 - Not judged on the ECO output here: DRC, LVS, antennas by the kit's deck,

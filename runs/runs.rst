@@ -362,3 +362,19 @@ deck's, where they ran. Area is the standard-cell area.
      -
      -
      -
+   * - eco, lanes late (scratch of release 1.2, lanes +1.216 ns at slow)
+     - 09_eco, lanes retuned, routed again
+     - +0.554
+     - 0
+     - +0.181, +0.062 at fast
+     - 0
+     - 0 router
+     -
+   * - eco, long net and fanout (scratch of release 1.2, 0.321 pF, 9 loads)
+     - 09_eco, buffered, routed again
+     - +0.554
+     - 0
+     - +0.177, +0.062 at fast
+     - 0
+     - 0 router
+     -
