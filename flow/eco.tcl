@@ -1143,6 +1143,21 @@ if {$step eq "report"} {
   foreach need $needs {
     puts $handle "needed: $mode $corner $need"
   }
+
+  # PATHS THROUGH NAMED NETS
+  # A metal-only change names the base nets that it reads or moves, so that
+  # their worst paths are compared before and after it
+  if {[info exists ::env(ECO_PATH_NETS)]} {
+    puts $handle ""
+    foreach net_name [split [string trim [read [open $::env(ECO_PATH_NETS)]]] "\n"] {
+      foreach side {max min} check {setup hold} {
+        set path [lindex [find_timing_paths -through [get_nets $net_name] -path_delay $side] 0]
+        set slack [expr {$path eq "" ? "unconstrained" : [format %+.3f [get_property $path slack]]}]
+        set endpoint [expr {$path eq "" ? "-" : [get_full_name [get_property $path endpoint]]}]
+        puts $handle [format "path %s %s %-5s %-13s %-12s to %s" $mode $corner $check $slack $net_name $endpoint]
+      }
+    }
+  }
   close $handle
   report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $name
   report_checks -path_delay min -group_path_count 5 -format end -digits 3 >> $name

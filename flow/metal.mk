@@ -30,3 +30,18 @@ $(FLOW_DIR)/11_metal_gds.stamp: FORCE | $(FLOW_DIR)/11_metal.odb
 
 $(FLOW_DIR)/11_metal.gds: $(FLOW_DIR)/11_metal_gds.stamp
 	$(call stream,$(FLOW_DIR)/11_metal.def,11_metal_gds)
+
+# TIMING OF THE BASE AND THE REVISION
+# The post-route ECO stage's reports on both databases, with the worst paths
+# through the nets that the patch reads or moves. Any need fails.
+$(FLOW_DIR)/reports/11_metal_timing.txt: $(FLOW_DIR)/11_metal.odb flow/eco.tcl
+	ECO_PATH_NETS=$(FLOW_DIR)/reports/11_metal_paths.txt $(MAKE) --no-print-directory eco-report ECO_REPORT_INPUT=$(METAL_BASE) ECO_REPORT_TAG=base
+	ECO_PATH_NETS=$(FLOW_DIR)/reports/11_metal_paths.txt $(MAKE) --no-print-directory eco-report ECO_REPORT_INPUT=$(FLOW_DIR)/11_metal.odb ECO_REPORT_TAG=metal
+	for tag in base metal; do grep -h '^path ' $(FLOW_DIR)/reports/09_eco_$${tag}_*.rpt | sed "s/^path /$$tag /"; done > $@.tmp
+	mv $@.tmp $@
+
+# WIRES OF THE TOUCHED NETS
+$(FLOW_DIR)/reports/11_metal_wires.txt: $(FLOW_DIR)/11_metal.odb flow/metal_wires.py
+	python3 flow/metal_wires.py --before $(FLOW_DIR)/10_final.def --after $(FLOW_DIR)/11_metal.def \
+	  --touched $(FLOW_DIR)/reports/11_metal_touched.txt > $@.tmp
+	mv $@.tmp $@

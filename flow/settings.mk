@@ -97,11 +97,13 @@ FINAL_STAGE = 10_final
 FINAL_GDS = $(FLOW_DIR)/final.gds
 FINAL_SYNTH = $(FLOW_DIR)/01_synth.v
 FINAL_SPARES =
+FINAL_REPORTS =
 else
 FINAL_STAGE = 11_metal
 FINAL_GDS = $(FLOW_DIR)/11_metal.gds
 FINAL_SYNTH = $(FLOW_DIR)/revision/01_synth.v
 FINAL_SPARES = $(FLOW_DIR)/11_metal_spares.tsv
+FINAL_REPORTS = $(FLOW_DIR)/reports/11_metal_timing.txt $(FLOW_DIR)/reports/11_metal_wires.txt
 endif
 FINAL_DB = $(FLOW_DIR)/$(FINAL_STAGE).odb
 FINAL_DEF = $(FLOW_DIR)/$(FINAL_STAGE).def

@@ -25,7 +25,7 @@ OWN_CHECKS = check-floorplan-final check-skew-schedule check-clock-tree check-ho
 # sign-off run. It has a line of its own, so that make -n only prints it.
 signoff:
 	$(MAKE) check-tools
-	$(MAKE) $(FINAL_GDS) $(FINAL_SYNTH) $(FINAL_NETLIST)
+	$(MAKE) $(FINAL_GDS) $(FINAL_SYNTH) $(FINAL_NETLIST) $(FINAL_REPORTS)
 	@mkdir -p $(LOGS); signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) $(SIGNOFF_FILES) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 \
 	  | tee $(LOGS)/signoff.log || true
 	@mkdir -p $(SIGNOFF_SPEF_DIR)
