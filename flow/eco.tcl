@@ -1152,8 +1152,12 @@ if {$step eq "report"} {
     foreach net_name [split [string trim [read [open $::env(ECO_PATH_NETS)]]] "\n"] {
       foreach side {max min} check {setup hold} {
         set path [lindex [find_timing_paths -through [get_nets $net_name] -path_delay $side] 0]
-        set slack [expr {$path eq "" ? "unconstrained" : [format %+.3f [get_property $path slack]]}]
-        set endpoint [expr {$path eq "" ? "-" : [get_full_name [get_property $path endpoint]]}]
+        set slack unconstrained
+        set endpoint -
+        if {$path ne ""} {
+          set slack [format %+.3f [get_property $path slack]]
+          set endpoint [get_full_name [get_property $path endpoint]]
+        }
         puts $handle [format "path %s %s %-5s %-13s %-12s to %s" $mode $corner $check $slack $net_name $endpoint]
       }
     }
