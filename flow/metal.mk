@@ -45,3 +45,17 @@ $(FLOW_DIR)/reports/11_metal_wires.txt: $(FLOW_DIR)/11_metal.odb flow/metal_wire
 	python3 flow/metal_wires.py --before $(FLOW_DIR)/10_final.def --after $(FLOW_DIR)/11_metal.def \
 	  --touched $(FLOW_DIR)/reports/11_metal_touched.txt > $@.tmp
 	mv $@.tmp $@
+
+# SEARCH FOR THE ID READ
+# The nets of the base's final netlist in the read data registers' cone that
+# compute an ID read, as the patch's comment names them
+METAL_LOCATE_LEAVES = psel=apb_psel=0.9 penable=apb_penable=0.9 pwrite=apb_pwrite=0.5 pready=net18534=0.1 \
+  waiting=apb_front.waiting=0.1 $(foreach bit,2 3 4 5 6 7 8 9 10 11,a$(bit)=apb_paddr[$(bit)]=0.1)
+METAL_LOCATE_TARGET = id_read=psel&penable&~pready&~waiting&~pwrite&~(a2|a3|a4|a5|a6|a7|a8|a9|a10|a11)
+
+.PHONY: metal-locate
+
+metal-locate:
+	python3 flow/metal_locate.py --netlist $(VIEWS_DIR)/$(DESIGN).v --liberty $(word 1,$(VIEW_LIBS_typ)) \
+	  --root 'apb_front.prdata[0]$$_DFFE_PN0P_/D' --root 'apb_front.prdata[1]$$_DFFE_PN0P_/D' --root 'apb_front.prdata[17]$$_DFFE_PN0P_/D' \
+	  $(foreach leaf,$(METAL_LOCATE_LEAVES),--leaf '$(leaf)') --target '$(METAL_LOCATE_TARGET)'
