@@ -11,10 +11,10 @@ plan.
 The block is signed off. Its sign-off run ends in SIGNOFF PASS with an
 empty ``signoff/pending``, and every own check passes. Every measured figure
 below names the run record that holds it. The figures of
-``runs/handoff_figures.rst`` come from the release run ``release_1_2``
-(``runs/release_1_2.rst``), the build of commit deb2843: its routed
-database, its full sign-off run, its own checks and its views. They are
-replaced together when the block is rebuilt.
+``runs/handoff_figures.rst`` come from the release run ``release_1_3``
+(``runs/release_1_3.rst``), the build of commit 6d5c09f: the metal-only
+revision of release 1.2's base layers, its full sign-off run, its own checks
+and its views. They are replaced together when the block is rebuilt.
 
 Views
 =====
@@ -281,19 +281,19 @@ clock pins, on the routed block with the sign-off parasitics
    * - ``clk_ro``
      - the readout clock pad
      - 10 ns
-     - 1.828 to 2.271 ns, lane registers 2.467 ns
-     - 0.778 to 0.929 ns, lane registers 1.067 ns
+     - 1.826 to 2.270 ns, lane registers 2.467 ns
+     - 0.777 to 0.929 ns, lane registers 1.067 ns
      - 2.077, 0.855 ns
    * - ``pclk``
      - the APB master
      - 40 ns
-     - 0.899 to 0.927 ns
-     - 0.350 to 0.366 ns
-     - 0.908, 0.356 ns
+     - 0.903 to 0.930 ns
+     - 0.351 to 0.368 ns
+     - 0.911, 0.357 ns
    * - ``scan_clk``
      - the tester, shift only
      - 40 ns
-     - at most 2.522 ns
+     - at most 2.521 ns
      - at most 1.086 ns
      - 2.188, 0.907 ns
 
@@ -333,9 +333,9 @@ plan, Lane offset).
      - within 100 ps
    * - ``A_CLK``, bank 0
      - -0.90
-     - -0.878
+     - -0.875
      - -0.41
-     - -0.364
+     - -0.363
      - both
    * - ``A_CLK``, bank 1
      - -0.90
@@ -363,13 +363,13 @@ plan, Lane offset).
      - both
    * - ``B_CLK``, bank 1
      - -0.90
-     - -0.879
+     - -0.878
      - -0.41
      - -0.373
      - both
    * - ``B_CLK``, bank 2
      - -0.90
-     - -0.877
+     - -0.876
      - -0.41
      - -0.369
      - both
@@ -483,13 +483,13 @@ the clock's edge at its pin, clock-to-output at the loads above.
    * - APB inputs
      - pclk
      - setup, hold
-     - 2.978, 0.409
-     - 1.135, 0.149
+     - 3.278, 0.412
+     - 1.190, 0.150
    * - ``scan_in``, shift
      - scan_clk
      - setup, hold
-     - -0.565, 1.237
-     - -0.326, 0.557
+     - -0.512, 1.237
+     - -0.322, 0.545
    * - ``row_*``
      - clk_line
      - clock-to-output
@@ -498,8 +498,8 @@ the clock's edge at its pin, clock-to-output at the loads above.
    * - APB outputs
      - pclk
      - clock-to-output
-     - 1.973
-     - 0.746
+     - 2.068
+     - 0.774
    * - ``lane_d``
      - clk_ro
      - clock-to-output
@@ -513,8 +513,8 @@ the clock's edge at its pin, clock-to-output at the loads above.
    * - ``scan_out``, shift
      - scan_clk
      - clock-to-output
-     - 3.743
-     - 1.529
+     - 3.741
+     - 1.528
 
 Resets
 ======

@@ -250,6 +250,14 @@ Every touched path keeps more than 3 ns of setup at slow. Hold gains from
 the added cells and wire. The block's worst slacks stay on paths the change
 did not touch (``runs/release_1_3.rst``).
 
+The timing views show the change at the APB pins. The APB inputs' setup
+at the pins rose from 2.978 to 3.278 ns at slow and from 1.135 to 1.190 ns
+at fast, since ``paddr`` now reaches the two muxes through the ID decode.
+The APB outputs' worst clock-to-output rose from 1.973 to 2.068 ns at slow,
+which we have not traced to a net (``runs/handoff_figures.rst`` against
+release 1.2's). Both stay far inside the 40 ns ``pclk`` period, and sign-off
+holds the port budgets.
+
 Sign-off's frozen check
 -----------------------
 

@@ -378,3 +378,19 @@ deck's, where they ran. Area is the standard-cell area.
      - 0
      - 0 router
      -
+   * - metal_revision, revision 1 on four spare cells of release 1.2's base
+     - 11_metal, 11 nets routed again, 0 cells added or moved
+     - +0.548
+     - 0
+     - +0.008, +0.014 at fast
+     - 0
+     - 0 router
+     - 948,830 with 9,635 of spares
+   * - release_1_3, clean checkout of 6d5c09f
+     - final GDS of the revision, full sign-off, views, release run
+     - +0.548
+     - 0
+     - +0.008, +0.014 at fast
+     - 0
+     - 0 router, 0 deck
+     - 948,830 with 9,635 of spares

@@ -4,36 +4,39 @@ Gridiron-ZSE is the zero-suppression engine of a binary-readout vertex-detector 
 
 ![Placed cells by unit, with the macros, the notch and the pins, drawn from the final database by `make layout-png`](doc/layout.png)
 
-Release 1.2 is the flow of commit deb2843, built from a clean checkout and signed off with an empty pending list: `make signoff` ended in SIGNOFF PASS with every own check passing, `make check-views` passed, and `signoff run --release` ended in SIGNOFF PASS (runs/release_1_2.rst). Every figure below comes from that release build.
+Release 1.3 is the first metal-only revision of release 1.2: revision 1 of the RTL, in which `CONTROL` resets with `run` clear and `ID` reads 0x5A5E_0002, made on release 1.2's base layers with four spare cells and new wires on Metal2 to Metal5 (runs/metal_revision.rst). It is the flow of commit 6d5c09f, built from a clean checkout and signed off with an empty pending list. `make signoff` rebuilt the base, whose `10_final.odb` equals release 1.2's byte for byte, applied the change, and ended in SIGNOFF PASS on the revised block, frozen, equiv and rtl included, with every own check and `make check-views` passing. `signoff run --release` ended in SIGNOFF PASS (runs/release_1_3.rst). Every figure below comes from that release build.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells | about 32,000 | 31,819 logic cells, 7,919 registers, and 600 spare cells apart | release_1_2 |
-| outline | die at most 3,455,000 um2, 52% starting utilization | 1,896 x 1,822 um less a 664 x 729 um notch, 3,454,512 um2, 52.11% at the floorplan | release_1_2, floorplan_fixed_outline |
-| setup, func, slow / typical / fast | 0 | +0.556 / +2.796 / +3.156 ns | release_1_2 |
-| hold, func, slow / typical / fast | 0 | +0.009 / +0.012 / +0.015 ns | release_1_2 |
-| hold, shift, slow / typical / fast | 0 | +0.009 / +0.012 / +0.015 ns | release_1_2 |
-| `lane_d` hold at fast, flat and as the chip reads the views | 0 | +0.130 and +0.086 ns | release_1_2, lane_offset |
-| port skew, clock slew | 0.5 ns in func and 1.2 ns in shift, 150 ps at typical | 0.214 ns in func, 0.306 ns in shift, 95 ps | release_1_2 |
-| skew schedule, each offset within 100 ps of plan | slow and fast, no offset over 1.2 ns | 40 of 40 at each corner, lanes +1.180 ns at slow | release_1_2 |
-| skew within a domain, insertion delay | 0.6 ns, 2.7 ns | clk_line 0.485 ns at slow, at most 2.467 ns | release_1_2 |
-| domains' shift insertion, from the line domain's | 0.32 ns at slow, 0.12 ns at fast | readout 0.058 and 0.033 ns, APB 0.148 and 0.046 ns | release_1_2 |
-| capacitance, fanout, slew, port buffers | 0 pins over | 0 | release_1_2 |
-| hold buffers | under 8% of cell area | 1.01% | release_1_2 |
-| static IR drop | 3% per rail | 0.092% | release_1_2 |
-| DRC, LVS | clean | 0 deck markers, 0 router markers, LVS clean | release_1_2 |
-| power, workload run | | 57.88 mW at typical | release_1_2 |
-| drain of four full memories | at most 82,000 ns | 81,920 ns | release_1_2 |
-| testbench, gate simulation | every run passes | 12 of 12 on RTL, 24 of 24 on netlists | release_1_2 |
-| line and branch coverage | 90% | 99.69% and 99.28% | release_1_2 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | release_1_2, mutants |
+| cells | about 32,000 | 31,589 logic cells in the synthesis of revision 1, 7,919 registers, and 600 spare cells apart, 4 of them used | release_1_3 |
+| metal-only change | base layers, placement, clock tree, pins and TopMetal unchanged | 0 cells added, removed, resized or moved, 190 nets rerouted | release_1_3, metal_revision |
+| outline | die at most 3,455,000 um2, 52% starting utilization | 1,896 x 1,822 um less a 664 x 729 um notch, 3,454,512 um2, 52.11% at the floorplan | release_1_3, floorplan_fixed_outline |
+| setup, func, slow / typical / fast | 0 | +0.548 / +2.796 / +3.156 ns | release_1_3 |
+| hold, func, slow / typical / fast | 0 | +0.008 / +0.012 / +0.014 ns | release_1_3 |
+| hold, shift, slow / typical / fast | 0 | +0.008 / +0.012 / +0.014 ns | release_1_3 |
+| `lane_d` hold at fast, flat and as the chip reads the views | 0 | +0.131 and +0.086 ns | release_1_3, lane_offset |
+| port skew, clock slew | 0.5 ns in func and 1.2 ns in shift, 150 ps at typical | 0.213 ns in func, 0.308 ns in shift, 95 ps | release_1_3 |
+| skew schedule, each offset within 100 ps of plan | slow and fast, no offset over 1.2 ns, lanes at least 0.48 ns at fast | 52 of 52 scheduled pins at each corner, lanes +1.180 ns at slow and +0.511 ns at fast | release_1_3 |
+| skew within a domain, insertion delay | 0.6 ns, 2.7 ns | clk_line 0.485 ns at slow, at most 2.467 ns | release_1_3 |
+| domains' shift insertion, from the line domain's | 0.32 ns at slow, 0.12 ns at fast | readout 0.058 and 0.033 ns, APB 0.151 and 0.047 ns | release_1_3 |
+| capacitance, fanout, slew, port buffers | 0 pins over | 0 | release_1_3 |
+| hold buffers | under 8% of cell area | 1.01% | release_1_3 |
+| static IR drop | 3% per rail | 0.092% | release_1_3 |
+| DRC, LVS | clean | 0 deck markers, 0 router markers, LVS clean | release_1_3 |
+| power, workload run | | 57.88 mW at typical | release_1_3 |
+| drain of four full memories | at most 82,000 ns | 81,920 ns | release_1_3 |
+| testbench, gate simulation | every run passes | 12 of 12 on RTL, 24 of 24 on netlists | release_1_3 |
+| line and branch coverage | 90% | 99.69% and 99.28% | release_1_3 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | release_1_3, mutants |
 
 ## State
 
-- RTL freeze is declared at commit 9a6c9b6. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/.
-- Closed: specification, reference model, RTL, testbench, constraints by mode with `scan_en` and capture timed in shift, the flow from RTL to GDS with a fixed outline, port buffers, scan chains, spare cells, the scheduled clock trees balanced in shift, wire estimates fitted to the extraction, hold repair at both corners in both modes, slew and capacitance repair on the routes that the detailed router follows, the post-route ECO stage between route and final, the hand-off views with a standalone SDC, a chain table and a chip-level check of the lanes (`make views`, `make check-views`), and the project's own checks on the final layout. `signoff/pending` is empty.
-- The plan's 1.8 ns base figure for `clk_ro` was derived again from what it protects, the lane registers' insertion. It now bounds the `lane_clk` path at 1.48 ns, and the rest of `clk_ro` is held by the 2.7 ns insertion and 0.6 ns skew limits (doc/plan.rst, Insertion).
-- Open: a metal-only ECO that maps a netlist change onto the spare cells is not built yet (doc/integration.rst, Spare cells).
+- RTL freeze is declared at commit 9a6c9b6. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/. Revision 1's change of `CONTROL`'s reset and `ID` follows a change of the specification (doc/design_review.rst, R30).
+- Closed: specification, reference model, RTL, testbench, constraints by mode with `scan_en` and capture timed in shift, the flow from RTL to GDS with a fixed outline, port buffers, scan chains, spare cells, the scheduled clock trees balanced in shift, wire estimates fitted to the extraction, hold repair at both corners in both modes, slew and capacitance repair on the routes that the detailed router follows, the post-route ECO stage between route and final with needs as wide as sign-off, the metal-only stage on the spare cells, the hand-off views with a standalone SDC, a chain table and a chip-level check of the lanes, and the project's own checks on the final layout. `signoff/pending` is empty.
+- Release 1.2 itself is still built from this checkout: `make final gds` builds its layout from revision 0 of the RTL, and its `10_final.odb` equals release 1.2's byte for byte (runs/release_1_3.rst). Signing release 1.2 off again takes the checkout of daf7b8b, whose bench follows revision 0's specification, since the bench here follows revision 1's.
+- Open: the lane offset sits 20 ps under its 1.2 ns limit at slow, because the delay chain keeps 0.43 of its slow delay at fast where the plan took 0.46. The remedy, delay on the `lane_d` data path, is planned for the next all-layer revision (doc/plan.rst, Lane offset).
+- Open: the detailed router of the metal-only stage moved the wires of 152 nets that the change did not touch, 13 of them clock nets (runs/metal_revision.rst).
+- Open: hold margins are thin, +0.008 ns at slow and +0.014 ns at fast in both modes, on paths that the change did not touch.
 - Two surviving mutants are listed in runs/mutants.rst as weaknesses of the bench.
 
 ## Required tools
@@ -45,7 +48,7 @@ Release 1.2 is the flow of commit deb2843, built from a clean checkout and signe
 
 ## Tests
 
-`make signoff` checks the tools, rebuilds every stage from a clean checkout to GDS and the hand-off netlist, the post-route ECO stage included, runs the whole `signoff run` on that build and then the project's own checks: floorplan and spare cells on the final database, skew schedule and clock tree at slow and fast on sign-off's parasitics, hold buffers, the scan shift and four-state simulations of the final netlist, and TopMetal2 spacing. It fails unless the verdict is SIGNOFF PASS and every own check passes, and names what failed. For release 1.2 it took 56 minutes on 8 threads; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make views` and then `make check-views` build and check the hand-off views against that sign-off run.
+`make signoff` checks the tools, rebuilds every stage of the base from a clean checkout to GDS, the post-route ECO stage included, applies the metal-only change, synthesises revision 1 for sign-off's equivalence and reports the changed paths, runs the whole `signoff run` on the revised block and then the project's own checks: floorplan and spare cells with the used-spare list, skew schedule and clock tree at slow and fast on sign-off's parasitics, hold buffers, the scan shift and four-state simulations of the final netlist, TopMetal2 spacing, and the hand-off views with `make check-views`. It fails unless the verdict is SIGNOFF PASS and every own check passes, and names what failed. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
 The test command is `bash .ci/run`, which runs `make ci`: the reference model's unit tests, `signoff run signoff/gridiron_zse.toml --only lock,design,bench,coverage,mutants`, the flow through placement and scan stitching with the floorplan and scan check, and `signoff run --early` on the stitched database. It took 6 min 48 s from a clean checkout of the release, beside another run.
 
