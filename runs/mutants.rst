@@ -14,21 +14,22 @@ on the synthesized and final netlists built by the flow of commit d6414bb.
 
 Metal revision 1 of the RTL (``REVISION`` at its default of 1), with the
 bench that sets ``run`` before each run's first frame, gives the same
-figures. This run on commit 654a7bd::
+figures. This run on the bench of commit ba7ca04::
 
     signoff run signoff/gridiron_zse.toml --only bench,coverage,mutants -j 4
 
 drew the same 50 mutants as the bench of release 1.2 (commit daf7b8b), and
 every one has the same verdict. The two survivors below are unchanged.
 
-The flow still synthesizes revision 0, the base layers. With the same bench,
-``--only gatesim`` on the synthesized and final netlists of release 1.2 fails
-all 24 items, each run at its first ``ID`` read::
+The base layers are revision 0. With this bench, ``--only gatesim`` on the
+synthesized and final netlists of release 1.2 fails all 24 items, each run
+at its first ``ID`` read::
 
     BENCH FAIL:  read 0x000 returned 5a5e0001 (mask ffffffff), expected 5a5e0002..5a5e0002
 
-Gate simulation can pass again only on a netlist of revision 1, from the
-metal-only stage, which is not built yet.
+On release 1.3's netlists, the synthesis of revision 1 and the revised
+block of the metal-only stage, gatesim passes 24 of 24
+(runs/release_1_3.rst).
 
 .. list-table::
    :header-rows: 1
