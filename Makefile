@@ -3,7 +3,7 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 
 include flow/settings.mk
--include flow/stitch.mk flow/cts.mk flow/route.mk flow/eco.mk flow/metal.mk flow/views.mk flow/signoff.mk
+-include flow/stitch.mk flow/cts.mk flow/route.mk flow/eco.mk flow/views.mk flow/signoff.mk eco/eco.mk
 
 export DESIGN FLOW_DIR THREADS PLATFORM_DIR MACRO TECH_LEF CELL_LEF MACRO_LEF
 export SLOW_LIBS FUNC_SDC

@@ -13,9 +13,7 @@ FUNC_SDC = constraints/func.sdc
 
 # SYNTHESIS
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-# The base layers are release 1.2's, built from revision 0 of the RTL. The
-# metal-only stage turns them into the RTL's own revision.
-TOP_PARAMETERS ?= REVISION=0
+TOP_PARAMETERS ?=
 # ABC's speed script: on the segment scanner it gave 2.6 ns of logic at the
 # slow corner, against 6.8 ns from the area script, for 10% more area.
 ABC_SCRIPT = $(FLOW_HOME)/scripts/abc_speed.script
@@ -88,22 +86,13 @@ export SPARE_CLUSTERS SPARE_CELLS SPARE_TIE SPARE_TIE_FANOUT SPARE_DENSITY SPARE
 # TIMING REPORT
 REPORT_PATHS = 10
 
-# RELEASE
-# Revision 1 is signed off as the metal-only change on the base layers, and
-# REVISION=0 signs off the base layers of release 1.2 themselves.
-REVISION ?= 1
-ifeq ($(REVISION),0)
+# FINAL STAGE
+# The base layers end at 10_final. The metal-only revision in eco/ starts
+# from them and keeps its own final files.
 FINAL_STAGE = 10_final
 FINAL_GDS = $(FLOW_DIR)/final.gds
 FINAL_SYNTH = $(FLOW_DIR)/01_synth.v
 FINAL_SPARES =
 FINAL_REPORTS =
-else
-FINAL_STAGE = 11_metal
-FINAL_GDS = $(FLOW_DIR)/11_metal.gds
-FINAL_SYNTH = $(FLOW_DIR)/revision/01_synth.v
-FINAL_SPARES = $(FLOW_DIR)/11_metal_spares.tsv
-FINAL_REPORTS = $(FLOW_DIR)/reports/11_metal_timing.txt $(FLOW_DIR)/reports/11_metal_wires.txt
-endif
 FINAL_DB = $(FLOW_DIR)/$(FINAL_STAGE).odb
 FINAL_DEF = $(FLOW_DIR)/$(FINAL_STAGE).def

@@ -9,9 +9,6 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_SPEF_DIR = $(SIGNOFF_OUT)_spef
 SIGNOFF_SPEF_slow = slow_1p08V_125C
 SIGNOFF_SPEF_fast = fast_1p32V_m40C
-# The release's files, which the configuration takes from the metal-only
-# stage unless told otherwise
-SIGNOFF_FILES = $(if $(filter 10_final,$(FINAL_STAGE)),-D final=10_final -D synth=01_synth.v -D gds=final.gds)
 # The simulations run on the hand-off netlist of the final database
 FINAL_NETLIST ?= $(VIEWS_DIR)/$(DESIGN).v
 OWN_CHECKS = check-floorplan-final check-skew-schedule check-clock-tree check-hold-buffers \
@@ -26,7 +23,7 @@ OWN_CHECKS = check-floorplan-final check-skew-schedule check-clock-tree check-ho
 signoff:
 	$(MAKE) check-tools
 	$(MAKE) $(FINAL_GDS) $(FINAL_SYNTH) $(FINAL_NETLIST) $(FINAL_REPORTS)
-	@mkdir -p $(LOGS); signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) $(SIGNOFF_FILES) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 \
+	@mkdir -p $(LOGS); signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 \
 	  | tee $(LOGS)/signoff.log || true
 	@mkdir -p $(SIGNOFF_SPEF_DIR)
 	ln -sf ../$(notdir $(SIGNOFF_OUT))/parasitics/$(SIGNOFF_SPEF_slow).spef $(SIGNOFF_SPEF_DIR)/slow.spef

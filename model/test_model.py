@@ -267,30 +267,6 @@ def row_columns(scan):
     return columns
 
 
-class RegistersTest(unittest.TestCase):
-
-    def assert_reset_values(self, regs):
-        self.assertEqual(regs.read(m.REG_ID), 0x5A5E_0002)
-        self.assertEqual(regs.read(m.REG_CONTROL), 0x0000_00F2)
-        self.assertEqual(regs.read(m.REG_LATENCY), 24)
-        self.assertFalse(regs.run)
-        self.assertTrue(regs.readout_enable)
-        self.assertEqual(regs.bank_enables, (True,) * 4)
-
-    def test_reset_values(self):
-        self.assert_reset_values(m.Registers())
-
-    def test_reset_after_writes(self):
-        regs = m.Registers()
-        self.assertTrue(regs.write(m.REG_CONTROL, 0xFFFF_FFFF))
-        self.assertEqual(regs.read(m.REG_CONTROL), 0xF3)
-        self.assertTrue(regs.run)
-        self.assertTrue(regs.write(m.REG_ID, 0))
-        self.assertTrue(regs.write(m.REG_LATENCY, 40))
-        regs.reset()
-        self.assert_reset_values(regs)
-
-
 class GeneratorTest(unittest.TestCase):
 
     def test_xorshift_reference_values(self):

@@ -1,8 +1,6 @@
 // Gridiron-ZSE zero-suppression engine with four banks, frame hand-over, serial lanes and APB registers.
 module gridiron_zse #(
-  parameter int SCAN_COLS = 32,
-  // 0 builds the base layers of release 1.2, 1 the first metal-only revision
-  parameter int REVISION  = 1
+  parameter int SCAN_COLS = 32
 ) (
   input  logic        clk_line,
   input  logic        clk_ro,
@@ -284,7 +282,7 @@ module gridiron_zse #(
   );
 
   // APB
-  zse_apb_front #(.REVISION(REVISION)) apb_front (
+  zse_apb_front apb_front (
     .clock           (apb_clock),
     .reset_n         (apb_reset_n),
     .line_reset_n    (rst_line_n),
@@ -305,7 +303,7 @@ module gridiron_zse #(
     .response_error  (apb_response_error)
   );
 
-  zse_apb_regs #(.REVISION(REVISION)) apb_regs (
+  zse_apb_regs apb_regs (
     .clock                  (line_clock),
     .reset_n                (line_reset_n),
     .request                (apb_request),

@@ -1,7 +1,5 @@
 // APB front end on pclk with the ID register, line-domain requests and the access timeout.
-module zse_apb_front #(
-  parameter int REVISION = 1
-) (
+module zse_apb_front (
   input  logic        clock,
   input  logic        reset_n,
   input  logic        line_reset_n,        // rst_line_n port, asynchronous
@@ -26,8 +24,7 @@ module zse_apb_front #(
   input  logic        response_error
 );
 
-  // The low half counts the metal revisions from 1 for the base layers
-  localparam logic [31:0] ID_VALUE     = 32'h5A5E_0001 + 32'(REVISION);
+  localparam logic [31:0] ID_VALUE     = 32'h5A5E_0001;
   localparam logic [5:0]  TIMEOUT_LAST = 6'd62;   // error in the 65th cycle of the access phase
 
   logic       ack_synced;

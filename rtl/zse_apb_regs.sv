@@ -1,7 +1,5 @@
 // Line-domain register file behind the APB request and acknowledge handshake.
-module zse_apb_regs #(
-  parameter int REVISION = 1
-) (
+module zse_apb_regs (
   input  logic                 clock,
   input  logic                 reset_n,
 
@@ -41,8 +39,6 @@ module zse_apb_regs #(
 );
 
   localparam int FRAME_COUNTERS = 4;
-  // From the first metal revision no frame starts until software sets run
-  localparam logic RUN_RESET      = (REVISION == 0);
   localparam int BANK_COUNTERS  = 5;
 
   // Word addresses
@@ -109,7 +105,7 @@ module zse_apb_regs #(
   // SETTINGS
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      run             <= RUN_RESET;
+      run             <= 1'b1;
       readout_enable  <= 1'b1;
       bank_enable     <= 4'b1111;
       latency_setting <= 6'd24;

@@ -5,27 +5,14 @@ design = "design.json"
 # one thread (runs/checks_final_layout.rst).
 patience = 3
 
-# A trial build elsewhere is judged with -D flow=FOLDER. The release is the
-# metal-only revision of the base layers. With -D final=10_final
-# -D synth=01_synth.v -D gds=final.gds the base layers of release 1.2 are
-# judged, and the frozen check then compares the base with itself.
+# A trial build elsewhere is judged with -D flow=FOLDER
 [vars]
 flow = "build/flow"
-final = "11_metal"
-synth = "revision/01_synth.v"
-gds = "11_metal.gds"
 
 [files]
-synth = "$flow/$synth"
-odb = "$flow/$final.odb"
-gds = "$flow/$gds"
-
-# METAL-ONLY REVISION
-[frozen]
-start = "$flow/10_final.odb"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopVia2", "TopMetal2"]
-reason = "revision 1 changes wires on Metal1 to Metal5 alone and connects spare cells of the base, whose cells, places, clock trees, pins and grid stay as release 1.2 built them"
+synth = "$flow/01_synth.v"
+odb = "$flow/10_final.odb"
+gds = "$flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
