@@ -4,6 +4,7 @@ SHELL = /bin/bash
 
 include flow/settings.mk
 -include flow/stitch.mk flow/cts.mk flow/route.mk flow/eco.mk flow/views.mk flow/signoff.mk eco/eco.mk
+include eco/source.mk
 
 export DESIGN FLOW_DIR THREADS PLATFORM_DIR MACRO TECH_LEF CELL_LEF MACRO_LEF
 export SLOW_LIBS FUNC_SDC
