@@ -162,10 +162,11 @@ Ports
      -
      - static test mode select
 
-The RTL has two parameters. ``SCAN_COLS`` (columns per segment scanner, 32
-to 64 accepted) is set to 32, which gives eight scanners per bank.
-``REVISION`` is the metal revision that the RTL builds (see "Metal
-revisions"), 1 by default.
+The RTL has one parameter, ``SCAN_COLS`` (columns per segment scanner, 32 to
+64 accepted), set to 32, which gives eight scanners per bank. The RTL in
+``rtl/`` builds release 1.2's base layers, revision 0 (see "Metal revisions").
+Revision 1 is an ECO on them, whose patches in ``eco/`` make applies to a
+copy of the sources.
 
 Port timing
 -----------
