@@ -151,9 +151,10 @@ module check_xprop_tb;
   endtask
 
   // FRAME
-  // Run resets clear, so software sets it before the first sync, which then
-  // starts a frame. Once run is cleared, a second sync ends it after a few
-  // rows, and the readout drains it on the lanes.
+  // Set run before the first sync, since it resets set in revision 0 and
+  // clear in revision 1. The sync then starts a frame. Once run is cleared, a
+  // second sync ends it after a few rows, and the readout drains it on the
+  // lanes.
   int rows_seen = 0;
 
   always @(posedge clk_line) begin
