@@ -595,6 +595,15 @@ sg13g2_buf_2 and seven sg13g2_sdfrbpq_1, with 13 sg13g2_tielo.
 * The cell figures count the spares apart from the logic cells and the scan
   flops.
 
+No spare flop can be used by a metal-only change. Its ``CLK`` and
+``RESET_B`` are tied, and both the floorplan check and the clock tree check
+fail a spare flop that a clock reaches. The clock tree that
+``[frozen]`` keeps has no leaf that a flop could join without becoming a new
+sink, and ``[frozen]`` would pass a new sink only as an exception with its
+reason. A change that needs a new register is therefore not a metal-only
+change. The 40 gates of each cluster are the spares that a change can use,
+and tie cells are never used.
+
 The boxes below are from the placement stage's report
 (``build/flow/reports/05_spares.txt``) of release 1.2, in um.
 
@@ -675,8 +684,8 @@ flow reads it, so the spare settings and the placement stay as they are.
 * Every pin of a listed spare must be on the row's ``new_net``. The spare
   must exist, stand at its row's place and have no input open.
 * A spare that is not listed must still be tied, with its outputs open.
-* No spare joins a clock tree or a scan chain, so a used flop keeps ``CLK``
-  tied and a change has no spare register. Tie cells are never used.
+* No spare joins a clock tree or a scan chain, so no spare flop is used.
+  Tie cells are never used.
 * The check prints the used and left spares of each kind in each cluster.
   Release 1.2 uses none.
 
@@ -725,13 +734,12 @@ A chip team applies the next change in the same way.
    the revised block off with every own check, the spare check reading the
    used-spare list.
 
-A change has no spare register, because a used flop would add a sink to a
-clock tree that ``[frozen]`` keeps, and no spare may join a scan chain.
-After revision 1 the clusters have these spares left, of 60 each:
+After revision 1 the clusters have these spares left, of 60 each. The
+flops are listed apart, since no change can use them (Spare cells).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 12 12 12 12 12
+   :widths: 20 11 11 11 11 11 12 13
 
    * - cluster
      - inverter
@@ -739,13 +747,15 @@ After revision 1 the clusters have these spares left, of 60 each:
      - nor2
      - mux2
      - buffer
-     - flop
+     - usable in all
+     - flops, tied, not usable
    * - ``apb``
      - 10
      - 10
      - 10
      - 2
      - 6
+     - 38
      - 7
    * - ``bank0_writer``
      - 8
@@ -753,6 +763,7 @@ After revision 1 the clusters have these spares left, of 60 each:
      - 10
      - 4
      - 6
+     - 38
      - 7
    * - the other eight
      - 10
@@ -760,7 +771,40 @@ After revision 1 the clusters have these spares left, of 60 each:
      - 10
      - 4
      - 6
+     - 40
      - 7
+
+The spares sit in ten clusters, so a gate of a change stands some way from
+the logic that it joins. Revision 1's four spares stand 196.79 to
+324.87 um from the mean place of the pins that each joins, and 295.2 to
+339.4 um from their loads, as ``reports/11_metal.rpt`` of release 1.3 gives
+them (``runs/metal_revision.rst``). A chip team should expect about 200 to
+340 um for each gate of a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 20 26
+
+   * - gate
+     - spare
+     - from the pins' mean, um
+     - from its loads, um
+   * - ``id_bit_0``
+     - ``spare_apb_mux2_0``
+     - 203.67
+     - 295.2
+   * - ``id_bit_1``
+     - ``spare_apb_mux2_1``
+     - 196.79
+     - 334.1
+   * - ``run_next``
+     - ``spare_bank0_writer_inverter_0``
+     - 312.39
+     - 308.6
+   * - ``run_loads``
+     - ``spare_bank0_writer_inverter_1``
+     - 324.87
+     - 316.1 to 339.4, five loads
 
 Open items at the pins
 ======================

@@ -213,8 +213,10 @@ Open items
   release 1.2's base layers.
 * The metal-only stage's detailed router moved the wires of 152 nets that
   the change did not touch, 13 of them clock nets (runs/metal_revision.rst).
-* No spare flop can serve as a register, since a new clock sink would change
-  the clock tree that ``[frozen]`` keeps.
+* No spare flop can be used by a metal-only change. Their ``CLK`` and
+  ``RESET_B`` are tied, the floorplan and clock tree checks fail a spare
+  flop on a clock tree, and a new clock sink would change the clock tree
+  that ``[frozen]`` keeps (Gridiron-ZSE integration, Spare cells).
 * The comment of ``constraints/skew_schedule.tsv`` still states the
   plan's old ratio of 0.46. The file is an input of the clock-tree stage, so
   correcting it waits for the next all-layer revision.

@@ -56,7 +56,9 @@ input slew at the slow corner the kit's tables give 0.17 ns of output slew
 for inv_2 against 0.32 ns for inv_1, 0.26 against 0.47 ns for nand2 and 0.34
 against 0.65 ns for nor2. The input capacitance of about 5.3 fF is still
 small. The flop is sg13g2_sdfrbpq_1, the scan flop that the netlist's flops
-are replaced by, so a spare flop can join a chain as any other.
+are replaced by. No metal-only change can use a spare flop, since its
+``CLK`` and ``RESET_B`` are tied and the checks fail a spare flop on a clock
+tree (Gridiron-ZSE integration, Spare cells).
 
 Names are ``spare_<cluster>_<kind>_<n>``, for example
 ``spare_bank2_writer_nand2_3``, and each tie cell drives the net
