@@ -1,9 +1,10 @@
 Clock wire estimates and the skew schedule on the routed block
 ==============================================================
 
-On the routed reference build 20 of the 40 macro and lane offsets were more
-than 100 ps off plan, and the macro branches moved by up to 0.5 ns from one
-routing of the same tree to the next (``runs/route_grt_setup_margin.rst``).
+On the routed reference build 8 of the 20 macro and lane offsets at slow and
+12 at fast were more than 100 ps off plan, and the macro branches moved by
+up to 0.5 ns from one routing of the same tree to the next
+(``runs/route_grt_setup_margin.rst``).
 The tree stage tunes the offsets on placement estimates. We compared those
 estimates with sign-off's extraction of the same clock nets, changed the
 macro branches and the estimate, and routed three trials.
@@ -338,7 +339,7 @@ state of ``flow/cts.tcl``, ``flow/cts.mk`` and
      - at most 0.017 ns
      - at most 0.017 ns
 
-38 of the 40 offsets are within 0.1 ns of plan at slow and all 40 at fast.
+18 of the 20 offsets are within 0.1 ns of plan at slow and all 20 at fast.
 Bank 0's ``A_CLK`` is 0.005 and 0.008 ns past the limit: it moved 0.068 ns
 from the tree stage's report, the most of any offset, from -0.940 ns, which
 the tuner had left 0.04 ns early since no cell is that short. Sign-off passed every

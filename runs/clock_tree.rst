@@ -245,8 +245,8 @@ Checks on bad inputs
 --------------------
 
 On ``06_stitch.odb``, which has no tree, ``check-skew-schedule`` fails all
-40 offsets and ``check-clock-tree`` fails insertion and skew (60.5 ns of
-insertion on the unbuffered line net). ``check-hold-buffers`` fails a copy of
+20 offsets at each corner and ``check-clock-tree`` fails insertion and skew
+(60.5 ns of insertion on the unbuffered line net). ``check-hold-buffers`` fails a copy of
 the database with 5,000 more hold cells (9.14%). With a copy of the
 constraints that adds ``set_max_transition 0.25 -clock_path``, the slew part
 of ``check-clock-tree`` fails 6 of 14,096 tree pins at slow. A missing

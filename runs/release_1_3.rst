@@ -173,13 +173,14 @@ Own checks
      - pass, every floorplan rule, ``spare_used 4 of 600 spares used as
        listed``, the 596 others tied, none in a chain or on a clock
    * - skew schedule, slow
-     - pass, 52 of 52 scheduled pins, A_CLK -0.960 to -0.875 ns, B_CLK -0.883 to
+     - pass, 20 of 20 offsets (16 macro clock pins, 4 lane registers) and
+       32 of 32 scanner spreads, A_CLK -0.960 to -0.875 ns, B_CLK -0.883 to
        -0.875 ns, lanes +1.179 to +1.180 ns against plan -0.90 and +1.12,
        every offset within 1.2 ns
    * - skew schedule, fast
-     - pass, 52 of 52 scheduled pins, A_CLK -0.393 to -0.363 ns, B_CLK -0.376 to
-       -0.368 ns, lanes +0.511 ns against plan -0.41 and +0.515, at least
-       the 0.48 ns need
+     - pass, 20 of 20 offsets and 32 of 32 scanner spreads, A_CLK -0.393 to
+       -0.363 ns, B_CLK -0.376 to -0.368 ns, lanes +0.511 ns against plan
+       -0.41 and +0.515, at least the 0.48 ns need
    * - clock tree, func
      - pass, clk_line skew 0.485 ns at slow and 0.241 ns at fast, clk_ro
        0.444 and 0.151 ns, pclk 0.027 and 0.016 ns; latest register 2.467 ns
@@ -201,6 +202,21 @@ Own checks
        within 3.84 ps of sign-off at every endpoint, the chip view of
        ``lane_d`` (hold +0.955 and +0.086 ns, setup +2.858 and +4.242 ns at
        slow and fast) and the chain table
+
+At each corner the schedule check prints one line for each of the 20
+offsets, the ``A_CLK`` and ``B_CLK`` pins of the eight macros and the four
+``lane_d`` registers, and one for the spread of each of the 32 scanners'
+working registers, 52 lines in all (``build/flow/logs/check_skew_schedule_slow.log``
+and ``_fast.log``). The hand-off figures give the same count
+(runs/handoff_figures.rst)::
+
+   slow A_CLK bank 0                            -0.875 to -0.875 ns over 2, plan -0.900, 0 failed, pair difference 0.000
+   slow lane_d registers                        +1.179 to +1.180 ns over 4, plan +1.120, 0 failed, pair difference 0.001
+   slow scanner spread                          largest 0.012 ns over 32 scanners, 0 failed
+
+Release 1.2's build prints the same 52 lines at each corner. The README's
+"40 of 40 at each corner" for release 1.2 counted its 20 offsets at both
+corners together.
 
 Open items
 ----------

@@ -16,7 +16,7 @@ Release 1.3 is the first metal-only revision of release 1.2: revision 1 of the R
 | hold, shift, slow / typical / fast | 0 | +0.008 / +0.012 / +0.014 ns | release_1_3 |
 | `lane_d` hold at fast, flat and as the chip reads the views | 0 | +0.131 and +0.086 ns | release_1_3, lane_offset |
 | port skew, clock slew | 0.5 ns in func and 1.2 ns in shift, 150 ps at typical | 0.213 ns in func, 0.308 ns in shift, 95 ps | release_1_3 |
-| skew schedule, each offset within 100 ps of plan | slow and fast, no offset over 1.2 ns, lanes at least 0.48 ns at fast | 52 of 52 scheduled pins at each corner, lanes +1.180 ns at slow and +0.511 ns at fast | release_1_3 |
+| skew schedule, each offset within 100 ps of plan | slow and fast, no offset over 1.2 ns, lanes at least 0.48 ns at fast | 20 of 20 offsets (16 macro clock pins, 4 lane registers) and 32 of 32 scanner spreads at each corner, lanes +1.180 ns at slow and +0.511 ns at fast | release_1_3 |
 | skew within a domain, insertion delay | 0.6 ns, 2.7 ns | clk_line 0.485 ns at slow, at most 2.467 ns | release_1_3 |
 | domains' shift insertion, from the line domain's | 0.32 ns at slow, 0.12 ns at fast | readout 0.058 and 0.033 ns, APB 0.151 and 0.047 ns | release_1_3 |
 | capacitance, fanout, slew, port buffers | 0 pins over | 0 | release_1_3 |
