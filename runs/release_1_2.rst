@@ -5,8 +5,8 @@ Release 1.2 is the flow of commit deb2843, built from a clean checkout with
 nothing set but ``PATH``, ``PDK_ROOT`` and ``FLOW_HOME`` and an empty
 ``HOME``. ``make signoff SIGNOFF_FLAGS=--record`` ended in SIGNOFF PASS and
 every own check passed, ``make check-views`` passed, and the release run
-``signoff run --release`` ended in SIGNOFF PASS. Later commits add records
-and documents only.
+``signoff run --release`` ended in SIGNOFF PASS. The commits after deb2843 up
+to daf7b8b add records and documents only.
 
 It carries the fixes of the hand-off review (design review R24 to R29):
 

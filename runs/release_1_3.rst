@@ -9,7 +9,10 @@ revision 0 of the RTL, applied revision 1 on spare cells
 (runs/metal_revision.rst), and signed the revised block off: SIGNOFF PASS,
 with frozen, equiv and rtl among the checks, and every own check passing,
 ``make check-views`` included. The release run ``signoff run --release``
-then ended in SIGNOFF PASS. Later commits add records and documents only.
+then ended in SIGNOFF PASS. The commit after 6d5c09f, 4978e35, changed the
+flow. It added the target ``make metal-locate`` to ``flow/metal.mk``, the
+search of runs/metal_revision.rst, which no step of ``make signoff`` runs.
+The commits after it up to 6586fcf add records and documents only.
 
 The base that the build rebuilt is release 1.2's:
 
