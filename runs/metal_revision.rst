@@ -160,8 +160,8 @@ The first route of the two mux outputs broke the antenna rule on
 ``prdata[1]/D``). A metal-only change may add no diode, so the stage runs
 ``repair_antennas -jumper_only`` on the global routes (``GRT-0012 Found 2
 antenna violations``, then jumpers) before the detailed route, which ended
-with 0 markers and ``ANT-0002 Found 0 net violations``. The stage took 184 s
-on 8 threads.
+with 0 markers and ``ANT-0002 Found 0 net violations``. The stage took 203 s
+on 8 threads (``metal: 203 s`` in ``reports/11_metal_runtime.txt``).
 
 Wires
 -----

@@ -84,9 +84,13 @@ Stage times of the build, 8 threads: synthesis 53 s, placement 135 s,
 stitching 16 s, clock trees 468 s, global route with repair in both modes
 212 s, detailed route 591 s, ECO reports 123 s, fill and GDS 13 s, the
 metal-only stage 203 s, its reports on both databases 314 s, and the
-synthesis of revision 1 64 s. The base's stages from synthesis to fill took
-their inputs from the same files as release 1.2, and each wrote the same
-database.
+synthesis of revision 1 64 s. They are the lines of the runtime files,
+``build/flow/reports/*_runtime.txt`` and, for revision 1's synthesis,
+``build/flow/revision/reports/01_synth_runtime.txt``, summed where a step
+has several. The metal-only stage's line is ``metal: 203 s`` in
+``11_metal_runtime.txt``. The base's stages from
+synthesis to fill took their inputs from the same files as release 1.2, and
+each wrote the same database.
 
 Sign-off
 --------
