@@ -92,6 +92,15 @@ has several. The metal-only stage's line is ``metal: 203 s`` in
 synthesis to fill took their inputs from the same files as release 1.2, and
 each wrote the same database.
 
+CI, ``make ci`` on a clean checkout of commit 56c9f3c, which holds this
+release's flow and records, passed in 6 min 45 s. Its log ends with the
+shell's time and status::
+
+   real	6m44.824s
+   user	16m4.077s
+   sys	0m47.034s
+   exit 0
+
 Sign-off
 --------
 
@@ -137,6 +146,10 @@ Sign-off
    * - power, workload run, typical
      -
      - 57.88 mW
+   * - logic cells of the synthesis of revision 1, buffers and ties aside,
+       and registers
+     - at most 96,000 cells
+     - 31,589 and 7,919
    * - standard-cell area, placed cells
      -
      - 948,830 um2 with 9,635 um2 of spares, 49,232
@@ -165,6 +178,16 @@ Sign-off
 The worst hold in both modes at slow, +0.008 ns, is the scan path of
 release 1.2, from ``bank_mux.read_address[4]`` to
 ``bank_mux.word_count[29]/SCD`` on ``clk_ro``. The change did not touch it.
+
+The cell count is sign-off's ``size`` check on
+``build/flow/revision/01_synth.v``, in the log of ``make signoff`` and, with
+its limit, in ``build/signoff/gridiron_zse/report.json``, whose ``size``
+figures also give ``registers`` as 7919::
+
+   PASS  size         2 of 2 items passed, 7 s
+           note: the design has 31589 of the 64000 cells planned
+
+   "text": "31589 cells (at most 96000), buffers and ties aside; 64000 planned"
 
 Own checks
 ----------

@@ -50,7 +50,7 @@ Release 1.3 is the first metal-only revision of release 1.2: revision 1 of the R
 
 `make signoff` checks the tools, rebuilds every stage of the base from a clean checkout to GDS, the post-route ECO stage included, applies the metal-only change, synthesises revision 1 for sign-off's equivalence and reports the changed paths, runs the whole `signoff run` on the revised block and then the project's own checks: floorplan and spare cells with the used-spare list, skew schedule and clock tree at slow and fast on sign-off's parasitics, hold buffers, the scan shift and four-state simulations of the final netlist, TopMetal2 spacing, and the hand-off views with `make check-views`. It fails unless the verdict is SIGNOFF PASS and every own check passes, and names what failed. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
-The test command is `bash .ci/run`, which runs `make ci`: the reference model's unit tests, `signoff run signoff/gridiron_zse.toml --only lock,design,bench,coverage,mutants`, the flow through placement and scan stitching with the floorplan and scan check, and `signoff run --early` on the stitched database. It took 6 min 45 s from a clean checkout of commit 56c9f3c, which holds release 1.3's flow and records.
+The test command is `bash .ci/run`, which runs `make ci`: the reference model's unit tests, `signoff run signoff/gridiron_zse.toml --only lock,design,bench,coverage,mutants`, the flow through placement and scan stitching with the floorplan and scan check, and `signoff run --early` on the stitched database. It took 6 min 45 s from a clean checkout of commit 56c9f3c, which holds release 1.3's flow and records (runs/release_1_3.rst).
 
 ## Layout of the repository
 
