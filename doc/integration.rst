@@ -244,7 +244,7 @@ Power
    * - total, the testbench run ``test=workload``, func mode, typical corner
      - 57.88 mW
    * - internal, switching, leakage
-     - 44.22, 13.65, 0.013 mW
+     - 44.21, 13.65, 0.013 mW
    * - clock network
      - 22.86 mW
    * - eight macros
@@ -309,8 +309,9 @@ block's insertion delay, which the plan holds to 2.7 ns at most to any
 flip-flop or macro pin. On the routed block the latest ``clk_line``
 register is at 2.386 ns at slow and 1.043 ns at fast. The 279 top-edge
 registers that meet the ``eoc_*``, ``frame_sync`` and ``row_*`` pins are
-within 0.214 ns of the clock's mean arrival at slow (limit 0.5 ns) and
-0.081 ns at fast, and the port budgets count from that mean.
+within 0.213 ns of the clock's mean arrival at slow (limit 0.5 ns) and
+0.080 ns at fast, and the port budgets count from that mean
+(``runs/handoff_figures.rst``).
 
 Skew schedule as built
 ----------------------
@@ -814,9 +815,10 @@ Output setup and hold pass in both modes at every corner, the ``clk_line``
 and ``scan_clk`` port registers are within their skew limits, and every
 switching port meets a buffer.
 
-* ``lane_d`` output hold at fast is +0.130 ns in flat sign-off and
-  +0.086 ns in a wrapper timed on the fast view alone, which cannot credit
-  the clock path that ``lane_d`` and ``lane_clk`` share inside the block
+* ``lane_d`` output hold at fast is +0.131 ns in flat sign-off and
+  +0.086 ns in a wrapper timed on the fast view alone
+  (``runs/handoff_figures.rst``). The wrapper cannot credit the clock path
+  that ``lane_d`` and ``lane_clk`` share inside the block
   (``runs/lane_offset.rst``). ``make check-views`` repeats that wrapper on
   every build. The chip's own timing of ``lane_d`` should use the same
   generated clock and budgets (Port budgets).
