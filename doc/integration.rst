@@ -730,7 +730,8 @@ A chip team applies the next change in the same way.
    ``flow/metal_patch.tcl``, next to the revisions before it, since the
    stage always starts from the base. ``flow/metal_locate.py`` finds an
    existing net in a register's fan-in cone by its function, so that a
-   decode that the base already has is reused.
+   decode that the base already has is reused. It reads the base's
+   hand-off netlist, built by ``make views`` from the base.
 4. Run ``make signoff``. It rebuilds the base, applies the patch and signs
    the revised block off with every own check, the spare check reading the
    used-spare list.

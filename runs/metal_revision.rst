@@ -20,7 +20,8 @@ gives release 1.2's ``01_synth.v`` byte for byte (``cmp`` against release
 revision 1.
 
 Every figure below comes from the build of release 1.3
-(``runs/release_1_3.rst``). The stage's own files are in ``build/flow``:
+(``runs/release_1_3.rst``), apart from the derivation, which was made on the
+base before the change. The stage's own files are in ``build/flow``:
 ``reports/11_metal.rpt``, ``11_metal_spares.tsv``,
 ``reports/11_metal_timing.txt`` and ``reports/11_metal_wires.txt``.
 
@@ -62,10 +63,11 @@ behind an inverter on D, with every reader taking the inverted Q.
 An ID read is ``psel``, ``penable``, no ``pready``, not waiting, a read and
 ``paddr[11:2]`` zero. ``flow/metal_locate.py`` simulates the fan-in cone of
 the read data registers with biased random inputs and compares every net's
-signature with that function. ``make metal-locate`` runs it on the hand-off
-netlist of the base with the leaves and target in ``flow/metal.mk``. The base
-already has the function, at the output of the NOR3 ``_69984_`` (net
-``_34693_``):
+signature with that function. ``make metal-locate`` runs it with the leaves
+and target in ``flow/metal.mk``. The search reads the base's hand-off
+netlist, ``gridiron_zse.v`` as ``make views`` builds it from the base's
+``10_final.odb``. The base already has the function, at the output of the
+NOR3 ``_69984_`` (net ``_34693_``):
 
 ::
 
@@ -87,6 +89,16 @@ A function that no net computes fails the search, for example
 
 A matching signature is only a lead. Sign-off's ``equiv`` and ``rtl`` on the
 revised block are the proof.
+
+The target reads ``gridiron_zse.v`` in the views folder (``VIEWS_DIR``),
+whatever build wrote it. The output above is of the base's netlist, in which
+``_34693_`` has one load, the buffer ``place15465``. In the revised netlist
+it also drives the two muxes' ``S`` pins and ``id_bit_1``'s ``A1``. After
+release 1.3's ``make signoff`` the views folder held the revised block's
+views (``make check-views``: ``gds equal to build/flow/11_metal.gds``), so
+``make metal-locate`` in that build reads the revised netlist, and the
+search cannot be repeated there as written. It must be run where the views
+folder holds the base's views.
 
 The patch
 ---------
