@@ -9,7 +9,10 @@ revision 0 of the RTL, applied revision 1 on spare cells
 (runs/metal_revision.rst), and signed the revised block off: SIGNOFF PASS,
 with frozen, equiv and rtl among the checks, and every own check passing,
 ``make check-views`` included. The release run ``signoff run --release``
-then ended in SIGNOFF PASS. Later commits add records and documents only.
+then ended in SIGNOFF PASS. The commit after 6d5c09f, 4978e35, changed the
+flow. It added the target ``make metal-locate`` to ``flow/metal.mk``, the
+search of runs/metal_revision.rst, which no step of ``make signoff`` runs.
+The commits after it up to 6586fcf add records and documents only.
 
 The base that the build rebuilt is release 1.2's:
 
@@ -81,9 +84,22 @@ Stage times of the build, 8 threads: synthesis 53 s, placement 135 s,
 stitching 16 s, clock trees 468 s, global route with repair in both modes
 212 s, detailed route 591 s, ECO reports 123 s, fill and GDS 13 s, the
 metal-only stage 203 s, its reports on both databases 314 s, and the
-synthesis of revision 1 64 s. The base's stages from synthesis to fill took
-their inputs from the same files as release 1.2, and each wrote the same
-database.
+synthesis of revision 1 64 s. They are the lines of the runtime files,
+``build/flow/reports/*_runtime.txt`` and, for revision 1's synthesis,
+``build/flow/revision/reports/01_synth_runtime.txt``, summed where a step
+has several. The metal-only stage's line is ``metal: 203 s`` in
+``11_metal_runtime.txt``. The base's stages from
+synthesis to fill took their inputs from the same files as release 1.2, and
+each wrote the same database.
+
+CI, ``make ci`` on a clean checkout of commit 56c9f3c, which holds this
+release's flow and records, passed in 6 min 45 s. Its log ends with the
+shell's time and status::
+
+   real	6m44.824s
+   user	16m4.077s
+   sys	0m47.034s
+   exit 0
 
 Sign-off
 --------
@@ -130,6 +146,10 @@ Sign-off
    * - power, workload run, typical
      -
      - 57.88 mW
+   * - logic cells of the synthesis of revision 1, buffers and ties aside,
+       and registers
+     - at most 96,000 cells
+     - 31,589 and 7,919
    * - standard-cell area, placed cells
      -
      - 948,830 um2 with 9,635 um2 of spares, 49,232
@@ -159,6 +179,16 @@ The worst hold in both modes at slow, +0.008 ns, is the scan path of
 release 1.2, from ``bank_mux.read_address[4]`` to
 ``bank_mux.word_count[29]/SCD`` on ``clk_ro``. The change did not touch it.
 
+The cell count is sign-off's ``size`` check on
+``build/flow/revision/01_synth.v``, in the log of ``make signoff`` and, with
+its limit, in ``build/signoff/gridiron_zse/report.json``, whose ``size``
+figures also give ``registers`` as 7919::
+
+   PASS  size         2 of 2 items passed, 7 s
+           note: the design has 31589 of the 64000 cells planned
+
+   "text": "31589 cells (at most 96000), buffers and ties aside; 64000 planned"
+
 Own checks
 ----------
 
@@ -173,13 +203,14 @@ Own checks
      - pass, every floorplan rule, ``spare_used 4 of 600 spares used as
        listed``, the 596 others tied, none in a chain or on a clock
    * - skew schedule, slow
-     - pass, 52 of 52 scheduled pins, A_CLK -0.960 to -0.875 ns, B_CLK -0.883 to
+     - pass, 20 of 20 offsets (16 macro clock pins, 4 lane registers) and
+       32 of 32 scanner spreads, A_CLK -0.960 to -0.875 ns, B_CLK -0.883 to
        -0.875 ns, lanes +1.179 to +1.180 ns against plan -0.90 and +1.12,
        every offset within 1.2 ns
    * - skew schedule, fast
-     - pass, 52 of 52 scheduled pins, A_CLK -0.393 to -0.363 ns, B_CLK -0.376 to
-       -0.368 ns, lanes +0.511 ns against plan -0.41 and +0.515, at least
-       the 0.48 ns need
+     - pass, 20 of 20 offsets and 32 of 32 scanner spreads, A_CLK -0.393 to
+       -0.363 ns, B_CLK -0.376 to -0.368 ns, lanes +0.511 ns against plan
+       -0.41 and +0.515, at least the 0.48 ns need
    * - clock tree, func
      - pass, clk_line skew 0.485 ns at slow and 0.241 ns at fast, clk_ro
        0.444 and 0.151 ns, pclk 0.027 and 0.016 ns; latest register 2.467 ns
@@ -202,6 +233,21 @@ Own checks
        ``lane_d`` (hold +0.955 and +0.086 ns, setup +2.858 and +4.242 ns at
        slow and fast) and the chain table
 
+At each corner the schedule check prints one line for each of the 20
+offsets, the ``A_CLK`` and ``B_CLK`` pins of the eight macros and the four
+``lane_d`` registers, and one for the spread of each of the 32 scanners'
+working registers, 52 lines in all (``build/flow/logs/check_skew_schedule_slow.log``
+and ``_fast.log``). The hand-off figures give the same count
+(runs/handoff_figures.rst)::
+
+   slow A_CLK bank 0                            -0.875 to -0.875 ns over 2, plan -0.900, 0 failed, pair difference 0.000
+   slow lane_d registers                        +1.179 to +1.180 ns over 4, plan +1.120, 0 failed, pair difference 0.001
+   slow scanner spread                          largest 0.012 ns over 32 scanners, 0 failed
+
+Release 1.2's build prints the same 52 lines at each corner. The README's
+"40 of 40 at each corner" for release 1.2 counted its 20 offsets at both
+corners together.
+
 Open items
 ----------
 
@@ -213,8 +259,10 @@ Open items
   release 1.2's base layers.
 * The metal-only stage's detailed router moved the wires of 152 nets that
   the change did not touch, 13 of them clock nets (runs/metal_revision.rst).
-* No spare flop can serve as a register, since a new clock sink would change
-  the clock tree that ``[frozen]`` keeps.
+* No spare flop can be used by a metal-only change. Their ``CLK`` and
+  ``RESET_B`` are tied, the floorplan and clock tree checks fail a spare
+  flop on a clock tree, and a new clock sink would change the clock tree
+  that ``[frozen]`` keeps (Gridiron-ZSE integration, Spare cells).
 * The comment of ``constraints/skew_schedule.tsv`` still states the
   plan's old ratio of 0.46. The file is an input of the clock-tree stage, so
   correcting it waits for the next all-layer revision.
