@@ -2,9 +2,8 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
 
-include flow/settings.mk
+include flow/settings.mk eco/source.mk
 -include flow/stitch.mk flow/cts.mk flow/route.mk flow/eco.mk flow/views.mk flow/signoff.mk eco/eco.mk
-include eco/source.mk
 
 export DESIGN FLOW_DIR THREADS PLATFORM_DIR MACRO TECH_LEF CELL_LEF MACRO_LEF
 export SLOW_LIBS FUNC_SDC

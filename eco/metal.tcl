@@ -1,15 +1,10 @@
-set out $::env(FLOW_DIR)
+set out $::env(ECO_FLOW)
 set reports $out/reports
 file mkdir $reports
-set_thread_count $::env(ROUTE_THREADS)
-
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty $lib
-}
 read_db $::env(METAL_BASE)
 set block [ord::get_db_block]
 set um [expr {double([$block getDbUnitsPerMicron])}]
-source $::env(METAL_PATCH)
+source eco/metal_patch.tcl
 
 proc inst_point {inst} {
   set box [$inst getBBox]
@@ -228,39 +223,6 @@ foreach name $touched {
 }
 puts "metal: [llength $touched] nets touched, [dict size $new_nets] new"
 
-# ROUTE OF THE TOUCHED NETS
-# Only nets without wires are routed. Without -allow_congestion an overflow
-# stops the stage (GRT-0116).
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $reports/11_metal_congestion.rpt
-
-# ANTENNAS
-# A metal-only change may add no diode, so long new wires get jumpers to a
-# higher layer on their global routes instead
-repair_antennas -jumper_only -iterations 3
-file delete $reports/11_metal_drc.rpt
-detailed_route -output_drc $reports/11_metal_drc.rpt -verbose 1
-
-# ROUTE CHECKS
-# A metal-only change may add no diode, so any antenna violation stops it
-set markers 0
-if {[file exists $reports/11_metal_drc.rpt]} {
-  set markers [regexp -all -line {^\s*violation type:} [read [open $reports/11_metal_drc.rpt]]]
-}
-set unrouted [lmap net [$block getNets] {
-  expr {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 ? [$net getName] : [continue]}
-}]
-set antennas [check_antennas -report_file $reports/11_metal_antenna.rpt]
-puts "metal: router markers $markers, nets without wires [llength $unrouted], antenna violations $antennas"
-if {$markers || [llength $unrouted] || $antennas} {
-  write_db $out/11_metal_failed.odb
-  error "metal-only route failed: $markers markers, [llength $unrouted] nets without wires ([lrange $unrouted 0 9]), $antennas antenna violations"
-}
-
 # USED-SPARE LIST AND CHANGE REPORT
 set handle [open $::env(USED_SPARES) w]
 puts $handle [join {spare kind cluster x_um y_um pin old_net new_net} "\t"]
@@ -282,9 +244,23 @@ foreach {reference old new} $moved {
   puts $handle [format "  %-64s %s -> %s" $reference $old $new]
 }
 puts $handle ""
-puts $handle "Touched nets [llength $touched], router markers $markers, antenna violations $antennas"
+puts $handle "Touched nets [llength $touched]"
 close $handle
 puts [read [open $reports/11_metal.rpt]]
 
-write_db $out/11_metal.odb
-write_def $out/11_metal.def
+# DONT_TOUCH MARKS
+# DEF has no dont_touch, so the final stage sets the base's marks again
+set handle [open $reports/11_metal_dont_touch.txt w]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $handle "inst [$inst getName]"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $handle "net [$net getName]"
+  }
+}
+close $handle
+
+write_def $out/11_patched.def

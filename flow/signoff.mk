@@ -1,5 +1,9 @@
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_DEFINES = -D flow=$(FLOW_DIR)
+# Files that the run reads besides the GDS and the hand-off netlist
+LEVEL_INPUTS = $(FINAL_SYNTH)
+CHECKS_DIR = $(FLOW_DIR)/checks
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 # --record on the release build, whose figures runs/signoff.csv keeps
@@ -14,16 +18,23 @@ FINAL_NETLIST ?= $(VIEWS_DIR)/$(DESIGN).v
 OWN_CHECKS = check-floorplan-final check-skew-schedule check-clock-tree check-hold-buffers \
   check-scan-shift-final check-xprop-final check-tm2 check-views
 
-.PHONY: signoff check-tools check-floorplan-final check-scan-shift-final check-xprop-final check-tm2 test-tm2
+.PHONY: signoff signoff-level check-tools check-floorplan-final check-scan-shift-final check-xprop-final check-tm2 test-tm2
 
-# Every stage to GDS, the whole sign-off run on this build, then each of the
-# project's own checks. Each is run even when an earlier one fails, and a
-# check that has no rule counts as failed. Only SIGNOFF PASS passes the
-# sign-off run. It has a line of its own, so that make -n only prints it.
+# Every stage of the base to GDS and its whole sign-off run with each of the
+# project's own checks, then the same for the metal-only revision, the two
+# side by side once the base's final database stands. Each check is run even
+# when an earlier one fails, and a check that has no rule counts as failed.
 signoff:
 	$(MAKE) check-tools
-	$(MAKE) $(FINAL_GDS) $(FINAL_SYNTH) $(FINAL_NETLIST) $(FINAL_REPORTS)
-	@mkdir -p $(LOGS); signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 \
+	$(MAKE) $(FLOW_DIR)/10_final.odb
+	$(MAKE) -j 2 signoff-level signoff-eco
+
+# One level: its files, the sign-off run and the own checks. Only SIGNOFF
+# PASS passes the run, which has a line of its own, so that make -n only
+# prints it.
+signoff-level:
+	$(MAKE) $(FINAL_GDS) $(LEVEL_INPUTS) $(FINAL_NETLIST)
+	@mkdir -p $(LOGS); signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 \
 	  | tee $(LOGS)/signoff.log || true
 	@mkdir -p $(SIGNOFF_SPEF_DIR)
 	ln -sf ../$(notdir $(SIGNOFF_OUT))/parasitics/$(SIGNOFF_SPEF_slow).spef $(SIGNOFF_SPEF_DIR)/slow.spef
@@ -38,8 +49,8 @@ signoff:
 	    failed="$$failed $$check"; \
 	  fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "SIGNOFF TARGETS FAILED:$$failed"; exit 1; fi; \
-	echo "SIGNOFF TARGETS PASSED"
+	if [ -n "$$failed" ]; then echo "SIGNOFF TARGETS FAILED ($(SIGNOFF_CONFIG)):$$failed"; exit 1; fi; \
+	echo "SIGNOFF TARGETS PASSED ($(SIGNOFF_CONFIG))"
 
 # TOOLS AND KIT
 # Everything the release build and its checks use, found from PATH,
@@ -70,10 +81,10 @@ check-floorplan-final: $(FINAL_DB)
 # Each chain is flushed at the length that the stitching report gives it
 check-scan-shift-final: $$(FINAL_NETLIST)
 	@mkdir -p $(LOGS); python3 scripts/check_scan_shift.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAIN_REPORT) \
-	  --out $(FLOW_DIR)/checks/scan_shift 2>&1 | tee $(LOGS)/check_scan_shift_final.log
+	  --out $(CHECKS_DIR)/scan_shift 2>&1 | tee $(LOGS)/check_scan_shift_final.log
 
 check-xprop-final: $$(FINAL_NETLIST)
-	@mkdir -p $(LOGS); python3 scripts/check_xprop.py --netlist $(FINAL_NETLIST) --out $(FLOW_DIR)/checks/xprop 2>&1 \
+	@mkdir -p $(LOGS); python3 scripts/check_xprop.py --netlist $(FINAL_NETLIST) --out $(CHECKS_DIR)/xprop 2>&1 \
 	  | tee $(LOGS)/check_xprop_final.log
 
 # TOPMETAL2 SPACING

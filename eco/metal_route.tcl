@@ -1,0 +1,127 @@
+set out $::env(ECO_FLOW)
+set reports $out/reports
+set pass $::env(ROUTE_PASS)
+set_thread_count $::env(ROUTE_THREADS)
+
+# SCRATCH SESSION
+# Read from the patched DEF. The sign-off tool's closing notes (ECOs) report
+# that the router crashes on nets made special after read_db.
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(MACRO_LEF)
+# The first pass routes every touched net on the patched DEF. A second
+# pass, if needed, routes again the nets whose detailed routes break the
+# antenna rule, on the first pass's DEF.
+if {$pass == 1} {
+  read_def $out/11_patched.def
+  set nets_file $reports/11_metal_touched.txt
+} else {
+  read_def $out/11_route_1.def
+  set nets_file $reports/11_route_1_antenna_nets.txt
+}
+set block [ord::get_db_block]
+
+set touched {}
+foreach name [split [string trim [read [open $nets_file]]] "\n"] {
+  dict set touched $name 1
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# HELD NETS
+# Every other net becomes special, with its wire's shapes as special wires,
+# so that neither router moves it. The shapes are typed STRIPE, since the
+# detailed router extends both ends of an untyped special wire by half its
+# width. The global router counts the special wires of supply nets alone,
+# so each wire also stands as an obstruction until global routing is done.
+set held 0
+set held_shapes 0
+set held_blockages {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via $x $y STRIPE
+        } else {
+          set layer [$shape getTechLayer]
+          odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] STRIPE
+          lappend held_blockages [odb::dbObstruction_create $block $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        incr held_shapes
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  incr held
+}
+puts "metal route pass $pass: [dict size $touched] nets to route, $held held nets with $held_shapes shapes"
+
+# GLOBAL ROUTE
+# In the first pass Metal2 and Metal3 keep the flow's adjustments, which
+# stand for the pin access around the cells, and long runs go up to Metal4
+# and Metal5. A jumper can break a vertical run on Metal2 alone, by Metal4,
+# since a vertical run on Metal4 would need a jumper above Metal5. So the
+# second pass leaves Metal2 and Metal3 open. Above them the held wires show
+# all other nets in full, and no adjustment is needed. Without
+# -allow_congestion an overflow stops the stage (GRT-0116).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {$pass == 1} {
+  foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    if {$layer in {Metal2 Metal3}} {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+}
+global_route -congestion_report_file $reports/11_route_${pass}_congestion.rpt
+
+# ANTENNAS
+# A metal-only change may add no diode, so long new wires get jumpers to a
+# higher layer on their global routes instead. The margin covers detailed
+# routes that run longer than their global routes.
+repair_antennas -jumper_only -ratio_margin 30 -iterations 3
+foreach blockage $held_blockages {
+  odb::dbObstruction_destroy $blockage
+}
+
+# DETAILED ROUTE
+file delete $reports/11_route_${pass}_drc.rpt
+detailed_route -output_drc $reports/11_route_${pass}_drc.rpt -verbose 1
+
+# ROUTE CHECKS
+set markers 0
+if {[file exists $reports/11_route_${pass}_drc.rpt]} {
+  set markers [regexp -all -line {^\s*violation type:} [read [open $reports/11_route_${pass}_drc.rpt]]]
+}
+set unrouted [lmap name [dict keys $touched] {
+  set net [$block findNet $name]
+  expr {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 ? $name : [continue]}
+}]
+set antennas [check_antennas -report_file $reports/11_route_${pass}_antenna.rpt]
+set antenna_nets [regexp -all -inline -line {^Net: \S+} [read [open $reports/11_route_${pass}_antenna.rpt]]]
+set handle [open $reports/11_route_${pass}_antenna_nets.txt w]
+puts -nonewline $handle [join [lmap line $antenna_nets { string range $line 5 end }] "\n"]
+close $handle
+puts "metal route pass $pass: router markers $markers, nets without wires [llength $unrouted], antenna violations $antennas on [llength $antenna_nets] nets"
+write_def $out/11_route_${pass}.def
+if {$markers || [llength $unrouted] || ($antennas && $pass > 1)} {
+  error "metal-only route failed: $markers markers, [llength $unrouted] nets without wires ($unrouted), $antennas antenna violations"
+}
