@@ -40,7 +40,19 @@ set held 0
 set held_shapes 0
 set held_blockages {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+  if {[dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  # Nets that the first pass held are special already
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          lappend held_blockages [odb::dbObstruction_create $block [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    incr held
     continue
   }
   set wire [$net getWire]
