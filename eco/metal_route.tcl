@@ -13,12 +13,13 @@ read_lef $::env(MACRO_LEF)
 # pass, if needed, routes again the nets whose detailed routes break the
 # antenna rule, on the first pass's DEF.
 if {$pass == 1} {
-  read_def $out/11_patched.def
+  set input $out/11_patched.def
   set nets_file $reports/11_metal_touched.txt
 } else {
-  read_def $out/11_route_1.def
+  set input $out/11_route_1.def
   set nets_file $reports/11_route_1_antenna_nets.txt
 }
+read_def $input
 set block [ord::get_db_block]
 
 set touched {}
@@ -30,17 +31,60 @@ foreach name [split [string trim [read [open $nets_file]]] "\n"] {
   }
 }
 
+# PATCHES
+# RECT patches of each net in the DEF's NETS section, which the wire's path
+# iterator does not return
+proc def_patches {path} {
+  set patches {}
+  set net ""
+  set inside 0
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^NETS \d+ ;} $line]} {
+      set inside 1
+      continue
+    }
+    if {!$inside} {
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
+      break
+    }
+    if {[regexp {^    - (\S+) } $line -> name]} {
+      set net $name
+    }
+    # A wire of a non-default rule writes TAPER after its layer
+    if {[regexp {(?:ROUTED|NEW) (\S+)[^(]*\( (\d+) (\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y left bottom right top]} {
+      dict lappend patches $net [list $layer [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]
+    }
+  }
+  close $handle
+  return $patches
+}
+set patches [def_patches $input]
+
+proc hold_box {swire layer x1 y1 x2 y2} {
+  if {$layer eq "NULL"} {
+    error "patch at $x1 $y1 on no known layer"
+  }
+  odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
+  lappend ::held_blockages [odb::dbObstruction_create $::block $layer $x1 $y1 $x2 $y2]
+  incr ::held_shapes
+}
+
 # HELD NETS
 # Every other net becomes special, with its wire's shapes as special wires,
 # so that neither router moves it. The shapes are typed STRIPE, since the
 # detailed router extends both ends of an untyped special wire by half its
 # width. The global router counts the special wires of supply nets alone,
 # so each wire also stands as an obstruction until global routing is done.
+set tech [ord::get_db_tech]
 set held 0
 set held_shapes 0
 set held_blockages {}
 foreach net [$block getNets] {
-  if {[dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND}} {
+  set name [$net getName]
+  if {[dict exists $touched $name] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   # Nets that the first pass held are special already
@@ -72,12 +116,16 @@ foreach net [$block getNets] {
             set via [$shape getVia]
           }
           odb::dbSBox_create $swire $via $x $y STRIPE
+          incr held_shapes
         } else {
-          set layer [$shape getTechLayer]
-          odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] STRIPE
-          lappend held_blockages [odb::dbObstruction_create $block $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          hold_box $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
         }
-        incr held_shapes
+      }
+    }
+    if {[dict exists $patches $name]} {
+      foreach patch [dict get $patches $name] {
+        lassign $patch layer x1 y1 x2 y2
+        hold_box $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2
       }
     }
     odb::dbWire_destroy $wire

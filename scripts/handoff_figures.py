@@ -6,9 +6,10 @@ import sys
 from collections import Counter, defaultdict
 
 parser = argparse.ArgumentParser(description="Print the measured figures of the integration notes from one build")
-parser.add_argument("--flow", default="build/flow")
-parser.add_argument("--signoff", default="build/signoff/gridiron_zse")
-parser.add_argument("--views", default="build/views")
+parser.add_argument("--flow", default="build/eco/flow", help="the released block's flow folder")
+parser.add_argument("--base", default="build/flow", help="the base's flow folder, with the frozen start and the chain report")
+parser.add_argument("--signoff", default="build/signoff/gridiron_zse_eco")
+parser.add_argument("--views", default="build/eco/views")
 parser.add_argument("--final", default="11_metal.odb", help="the released database in the flow folder")
 parser.add_argument("--gds", default="11_metal.gds", help="the released GDS in the flow folder")
 parser.add_argument("--design", default="gridiron_zse")
@@ -60,7 +61,7 @@ for name in (arguments.final, arguments.gds):
     if judged is None:
         missing.append(f"report.json names no {name}")
     show(f"{name} sha256", f"{actual[:8]}..., sign-off judged {str(judged)[:8]}..., {'same' if actual == judged else 'DIFFERENT'}")
-show("10_final.odb sha256, the frozen start", sha256(f"{arguments.flow}/10_final.odb"))
+show("10_final.odb sha256, the frozen start", sha256(f"{arguments.base}/10_final.odb"))
 show("views gds sha256", f"{sha256(f'{arguments.views}/{arguments.design}.gds')[:8]}...")
 show("sign-off verdict", f"{report.get('verdict')} (version {report.get('version')})")
 
@@ -207,7 +208,7 @@ if flops:
 
 # SCAN CHAINS
 print("SCAN CHAINS")
-text = read(f"{arguments.flow}/reports/06_chains.txt")
+text = read(f"{arguments.base}/reports/06_chains.txt")
 chains = re.findall(r"^(\d+)\s+(\w+)\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.M)
 if not chains:
     missing.append("06_chains.txt: no chain")
