@@ -34,7 +34,8 @@ metal-synth: $(ECO_DESIGN)
 # PATCH AND ROUTE
 # The patch is applied on the base database and written as DEF. The touched
 # nets are routed in scratch sessions that hold every other net, and their
-# wires are spliced into the patched DEF, which becomes the final database.
+# wires are spliced into the patched DEF. The final database is the patched
+# one with those wires, and its DEF must equal the spliced DEF.
 METAL_SCRIPTS = eco/metal.tcl eco/metal_patch.tcl eco/metal_route.tcl eco/metal_splice.py eco/metal_final.tcl eco/rerouted_nets.py
 
 $(ECO_FLOW)/11_metal.stamp: FORCE
@@ -63,6 +64,8 @@ $(ECO_FLOW)/11_metal.odb: $(ECO_FLOW)/11_metal.stamp
 	if ! python3 eco/metal_splice.py --patched $(ECO_FLOW)/11_patched.def --touched $(ECO_FLOW)/reports/11_metal_touched.txt $$routed \
 	  --out $(ECO_FLOW)/11_spliced.def > $(ECO_FLOW)/logs/11_metal_splice.log 2>&1; then tail -5 $(ECO_FLOW)/logs/11_metal_splice.log; exit 1; fi
 	$(call metal_step,$(OPENROAD) eco/metal_final.tcl,final)
+	@cmp -s $(ECO_FLOW)/11_metal.def $(ECO_FLOW)/11_spliced.def \
+	  || { echo "11_metal.def differs from the spliced DEF"; rm -f $@; exit 1; }
 	@python3 eco/rerouted_nets.py --before $(FLOW_DIR)/10_final.def --after $(ECO_FLOW)/11_metal.def \
 	  --touched $(ECO_FLOW)/reports/11_metal_touched.txt > $(ECO_FLOW)/reports/11_metal_rerouted.txt \
 	  || { tail -3 $(ECO_FLOW)/reports/11_metal_rerouted.txt; rm -f $@; exit 1; }

@@ -248,19 +248,5 @@ puts $handle "Touched nets [llength $touched]"
 close $handle
 puts [read [open $reports/11_metal.rpt]]
 
-# DONT_TOUCH MARKS
-# DEF has no dont_touch, so the final stage sets the base's marks again
-set handle [open $reports/11_metal_dont_touch.txt w]
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    puts $handle "inst [$inst getName]"
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    puts $handle "net [$net getName]"
-  }
-}
-close $handle
-
+write_db $out/11_patched.odb
 write_def $out/11_patched.def

@@ -76,8 +76,8 @@ proc hold_box {swire layer x1 y1 x2 y2} {
 # Every other net becomes special, with its wire's shapes as special wires,
 # so that neither router moves it. The shapes are typed STRIPE, since the
 # detailed router extends both ends of an untyped special wire by half its
-# width. The global router counts the special wires of supply nets alone,
-# so each wire also stands as an obstruction until global routing is done.
+# width. The global router takes no account of held signal wires, so each
+# also stands as an obstruction until global routing is done.
 set tech [ord::get_db_tech]
 set held 0
 set held_shapes 0
