@@ -693,11 +693,30 @@ flow reads it, so the spare settings and the placement stay as they are.
 Metal-only changes
 ==================
 
-Release 1.3 is revision 1 of the RTL on the base layers of release 1.2
-(``runs/metal_revision.rst``). The flow rebuilds the base from revision 0,
-whose layout is release 1.2's byte for byte, and the metal-only stage
-``flow/metal.tcl`` applies the patch in ``flow/metal_patch.tcl`` to its final
-database.
+Release 1.4 is revision 1 of the specification made as an ECO on release
+1.2's final database (``runs/metal_eco.rst``). The sources in rtl/, tb/,
+model/ and tests/ stay release 1.2's, and ``make signoff`` rebuilds the base
+and signs it off with ``signoff/gridiron_zse.toml`` as before. The ECO lives
+in eco/.
+
+* ``make eco-source`` copies the sources under build/eco and applies the
+  revision's patches to the RTL, the model, the cases and the bench. A hunk
+  that needs fuzz fails. ``make eco-cases`` checks that the patched model
+  writes the patched cases.
+* ``make metal-synth`` synthesises the patched RTL for sign-off's
+  equivalence.
+* ``make metal`` checks that ``10_final.odb`` is release 1.2's by its
+  sha256, applies ``eco/metal_patch.tcl`` on it, routes the touched nets
+  with every other wire held, and writes ``11_metal.odb``, ``11_metal.def``,
+  the used-spare list ``11_metal_spares.tsv`` and ``reports/11_metal.rpt``
+  in build/eco/flow.
+* ``make signoff-eco`` signs the revised block off with
+  ``eco/gridiron_zse_eco.toml``, whose ``[frozen]`` table starts from the
+  base's ``10_final.odb`` and whose goals hold ``nets_rerouted`` to the
+  touched nets and allow no cell added, removed, resized or moved. Its own
+  checks run on the revised block, and its views go to build/eco/views.
+
+The patch maps gates onto spares and moves pins.
 
 * Each gate of the patch takes the nearest unused spare of its kind, by the
   mean place of the cells on the nets that it joins. Its listed inputs leave
@@ -705,36 +724,30 @@ database.
   tied.
 * Each move takes one pin of the base onto a new net. The base's cells,
   places, clock trees, pins and grid do not change.
-* The touched nets lose their wires and only they are routed again, on
-  Metal2 to Metal5, with jumpers to a higher layer where a long new wire
-  breaks an antenna rule, since no diode may be added. Any overflow, router
-  marker, net without wires or antenna violation stops the stage. The
-  detailed router may still move wires of neighbouring nets, which
-  sign-off counts as ``nets_rerouted``.
-* The stage writes ``11_metal.odb`` and ``11_metal.def``, the used-spare
-  list ``11_metal_spares.tsv`` and its report ``reports/11_metal.rpt``.
-  Sign-off judges the revised block against the synthesis of the revised
-  RTL, with ``[frozen]`` starting from the base's ``10_final.odb``.
+* Only the touched nets get new wires, on Metal2 to Metal5, with jumpers
+  where a long new wire breaks an antenna rule, since no diode may be
+  added. Any router marker, net without wires, antenna violation or
+  changed untouched net stops the stage.
 
 A chip team applies the next change in the same way.
 
-1. Change the specification first, then the reference model, the bench and
-   the RTL under the next ``REVISION`` value. Revision 0 must still build
-   the base's netlist byte for byte (``make synth``, then compare
-   ``01_synth.v``).
+1. Change the specification first. Add the change to the model, the cases,
+   the bench and the RTL as patches in eco/, on top of revision 1's, and
+   list them in ``ECO_PATCHES`` (``eco/source.mk``). ``make eco-source
+   eco-cases`` must pass.
 2. Synthesise the new revision (``make metal-synth``) and list the
-   registers whose next state changed. A ``signoff run --only equiv`` of
-   the current final netlist against that synthesis names them, with every
-   register that reads one whose stored polarity changes.
+   registers whose next state changed. A ``signoff run
+   eco/gridiron_zse_eco.toml --only equiv`` of the current final netlist
+   against that synthesis names them, with every register that reads one
+   whose stored polarity changes.
 3. Write the change as gates of the spare kinds and moves in
-   ``flow/metal_patch.tcl``, next to the revisions before it, since the
-   stage always starts from the base. ``flow/metal_locate.py`` finds an
-   existing net in a register's fan-in cone by its function, so that a
-   decode that the base already has is reused. It reads the base's
-   hand-off netlist, built by ``make views`` from the base.
-4. Run ``make signoff``. It rebuilds the base, applies the patch and signs
-   the revised block off with every own check, the spare check reading the
-   used-spare list.
+   ``eco/metal_patch.tcl``, next to the revisions before it, since the
+   stage always starts from the base. ``eco/metal_locate.py`` (``make
+   metal-locate``) finds an existing net in a register's fan-in cone by its
+   function, so that a decode that the base already has is reused. It
+   reads the base's hand-off netlist, built by ``make views``.
+4. Set the goal on ``nets_rerouted`` in the ECO's configuration to the
+   stage's count of touched nets, and run ``make signoff``.
 
 After revision 1 the clusters have these spares left, of 60 each. The
 flops are listed apart, since no change can use them (Spare cells).
@@ -780,8 +793,9 @@ The spares sit in ten clusters, so a gate of a change stands some way from
 the logic that it joins. Revision 1's four spares stand 196.79 to
 324.87 um from the mean place of the pins that each joins, and 295.2 to
 339.4 um from their loads, as ``reports/11_metal.rpt`` of release 1.3 gives
-them (``runs/metal_revision.rst``). A chip team should expect about 200 to
-340 um for each gate of a change.
+them (``runs/metal_revision.rst``), and release 1.4 maps them onto the same
+spares. A chip team should expect about 200 to 340 um for each gate of a
+change.
 
 .. list-table::
    :header-rows: 1

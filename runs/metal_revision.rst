@@ -19,6 +19,10 @@ gives release 1.2's ``01_synth.v`` byte for byte (``cmp`` against release
 1.2's build). The flow builds the base from revision 0 and signs off
 revision 1.
 
+Release 1.4 makes the same patch again as an ECO that holds every untouched
+wire, with the stage's scripts in eco/ and the revision's sources as patches
+to a copy (runs/metal_eco.rst). The file names below are release 1.3's.
+
 Every figure below comes from the build of release 1.3
 (``runs/release_1_3.rst``), apart from the derivation, which was made on the
 base before the change. The stage's own files are in ``build/flow``:

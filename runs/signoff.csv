@@ -5,11 +5,25 @@ gridiron_zse,core_area_um2,3.31939e+06
 gridiron_zse,die_area_um2,3.45451e+06
 gridiron_zse,excepted_endpoints,3497
 gridiron_zse,exceptions,25
-gridiron_zse,hold_slack_ns,0.007904
+gridiron_zse,hold_slack_ns,0.008546
 gridiron_zse,max_delays_ns,171.429
 gridiron_zse,period_ns,7.143
-gridiron_zse,power_mw,57.8795
-gridiron_zse,setup_slack_ns,0.548185
-gridiron_zse,synth_cells,43332
+gridiron_zse,power_mw,57.8838
+gridiron_zse,setup_slack_ns,0.55552
+gridiron_zse,synth_cells,43623
 gridiron_zse,timed_endpoints,45820
-gridiron_zse,wire_length_um,3.10424e+06
+gridiron_zse,wire_length_um,3.10154e+06
+gridiron_zse_eco,bench_drain_ns,81920
+gridiron_zse_eco,cell_area_um2,948830
+gridiron_zse_eco,core_area_um2,3.31939e+06
+gridiron_zse_eco,die_area_um2,3.45451e+06
+gridiron_zse_eco,excepted_endpoints,3497
+gridiron_zse_eco,exceptions,25
+gridiron_zse_eco,hold_slack_ns,0.008546
+gridiron_zse_eco,max_delays_ns,171.429
+gridiron_zse_eco,period_ns,7.143
+gridiron_zse_eco,power_mw,57.8834
+gridiron_zse_eco,setup_slack_ns,0.554795
+gridiron_zse_eco,synth_cells,43332
+gridiron_zse_eco,timed_endpoints,45820
+gridiron_zse_eco,wire_length_um,3.10421e+06

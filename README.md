@@ -31,12 +31,13 @@ Release 1.3 is the first metal-only revision of release 1.2: revision 1 of the R
 
 ## State
 
-- RTL freeze is declared at commit 9a6c9b6. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/. Revision 1's change of `CONTROL`'s reset and `ID` follows a change of the specification (doc/design_review.rst, R30).
-- Closed: specification, reference model, RTL, testbench, constraints by mode with `scan_en` and capture timed in shift, the flow from RTL to GDS with a fixed outline, port buffers, scan chains, spare cells, the scheduled clock trees balanced in shift, wire estimates fitted to the extraction, hold repair at both corners in both modes, slew and capacitance repair on the routes that the detailed router follows, the post-route ECO stage between route and final with needs as wide as sign-off, the metal-only stage on the spare cells, the hand-off views with a standalone SDC, a chain table and a chip-level check of the lanes, and the project's own checks on the final layout. `signoff/pending` is empty.
-- Release 1.2 itself is still built from this checkout: `make final gds` builds its layout from revision 0 of the RTL, and its `10_final.odb` equals release 1.2's byte for byte (runs/release_1_3.rst). Signing release 1.2 off again takes the checkout of daf7b8b, whose bench follows revision 0's specification, since the bench here follows revision 1's.
+- RTL freeze is declared at commit 9a6c9b6. The frozen design is release 1.2: rtl/, tb/, model/, tests/cases/, design.json and `signoff/gridiron_zse.toml` hold its content, and `make signoff` rebuilds its `10_final.odb` byte for byte and signs it off again.
+- Revision 1, in which `CONTROL` resets with `run` clear and `ID` reads 0x5A5E_0002, follows a change of the specification (doc/design_review.rst, R30). It is an ECO in eco/: patches to a copy of the sources, the netlist change and the metal-only stage as scripts on the base's database, and its own configuration `eco/gridiron_zse_eco.toml` (doc/integration.rst, Metal-only changes).
+- Release 1.3, the first build of revision 1, is the flow of commit 6d5c09f (runs/release_1_3.rst). Its route moved untouched wires, which release 1.4 holds (R38).
+- Closed: specification, reference model, RTL, testbench, constraints by mode with `scan_en` and capture timed in shift, the flow from RTL to GDS with a fixed outline, port buffers, scan chains, spare cells, the scheduled clock trees balanced in shift, wire estimates fitted to the extraction, hold repair at both corners in both modes, slew and capacitance repair on the routes that the detailed router follows, the post-route ECO stage between route and final with needs as wide as sign-off, the metal-only ECO on the spare cells with every untouched wire held, the hand-off views with a standalone SDC, a chain table and a chip-level check of the lanes, and the project's own checks on both layouts. `signoff/pending` is empty.
 - Open: the lane offset sits 20 ps under its 1.2 ns limit at slow, because the delay chain keeps 0.43 of its slow delay at fast where the plan took 0.46. The remedy, delay on the `lane_d` data path, is planned for the next all-layer revision (doc/plan.rst, Lane offset).
-- Open: the detailed router of the metal-only stage moved the wires of 152 nets that the change did not touch, 13 of them clock nets (runs/metal_revision.rst).
-- Open: hold margins are thin, +0.008 ns at slow and +0.014 ns at fast in both modes, on paths that the change did not touch.
+- Open: hold margins are thin, +0.008 ns at slow and +0.014 ns at fast in both modes, on paths that the change does not touch.
+- Open: no spare flop can serve a metal-only change (doc/integration.rst, Spare cells).
 - Two surviving mutants are listed in runs/mutants.rst as weaknesses of the bench.
 
 ## Required tools
@@ -48,9 +49,14 @@ Release 1.3 is the first metal-only revision of release 1.2: revision 1 of the R
 
 ## Tests
 
-`make signoff` checks the tools, rebuilds every stage of the base from a clean checkout to GDS, the post-route ECO stage included, applies the metal-only change, synthesises revision 1 for sign-off's equivalence and reports the changed paths, runs the whole `signoff run` on the revised block and then the project's own checks: floorplan and spare cells with the used-spare list, skew schedule and clock tree at slow and fast on sign-off's parasitics, hold buffers, the scan shift and four-state simulations of the final netlist, TopMetal2 spacing, and the hand-off views with `make check-views`. It fails unless the verdict is SIGNOFF PASS and every own check passes, and names what failed. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+`make signoff` checks the tools and rebuilds every stage of the base from a clean checkout to `10_final.odb`. Then it signs off two levels side by side, each with the whole `signoff run` and the project's own checks: floorplan and spare cells, skew schedule and clock tree at slow and fast on sign-off's parasitics, hold buffers, the scan shift and four-state simulations of the final netlist, TopMetal2 spacing, and the hand-off views with `make check-views`.
 
-The test command is `bash .ci/run`, which runs `make ci`: the reference model's unit tests, `signoff run signoff/gridiron_zse.toml --only lock,design,bench,coverage,mutants`, the flow through placement and scan stitching with the floorplan and scan check, and `signoff run --early` on the stitched database. It took 6 min 45 s from a clean checkout of commit 56c9f3c, which holds release 1.3's flow and records (runs/release_1_3.rst).
+- The base, with `signoff/gridiron_zse.toml`.
+- The revised block, with `eco/gridiron_zse_eco.toml`. Before it, `make metal-base` stops on a base whose sha256 is not release 1.2's, the patched copy of the sources is synthesised, the metal-only stage runs, and the changed paths are reported. The spare check reads the used-spare list, and the rerouted nets are listed from sign-off's own DEFs.
+
+It fails unless both verdicts are SIGNOFF PASS and every own check passes, and names what failed. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv for both.
+
+The test command is `bash .ci/run`, which runs `make ci`: the reference model's unit tests; the revision's copy of the sources with its patches, whose model must write its patched cases and pass its unit tests; `signoff run signoff/gridiron_zse.toml --only lock,design,bench,coverage,mutants` beside `signoff run eco/gridiron_zse_eco.toml --only lock,design,bench`; the flow through placement and scan stitching with the floorplan and scan check; and `signoff run --early` on the stitched database.
 
 ## Layout of the repository
 
@@ -63,6 +69,7 @@ The test command is `bash .ci/run`, which runs `make ci`: the reference model's 
 | constraints/ | `func.sdc`, `shift.sdc` and the skew schedule |
 | flow/ | one Yosys or OpenROAD script per stage, settings by stage |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration, locked limits and open items |
+| signoff/ | the base's sign-off configuration, locked limits and open items |
+| eco/ | revision 1 as an ECO: patches, metal-only stage and its sign-off configuration |
 | doc/ | plan, interface, design review and integration notes |
 | runs/ | run table and records |
