@@ -11,17 +11,23 @@ plan.
 The block is signed off. Its sign-off run ends in SIGNOFF PASS with an
 empty ``signoff/pending``, and every own check passes. Every measured figure
 below names the run record that holds it. The figures of
-``runs/handoff_figures.rst`` come from the release run ``release_1_3``
-(``runs/release_1_3.rst``), the build of commit 6d5c09f: the metal-only
-revision of release 1.2's base layers, its full sign-off run, its own checks
-and its views. They are replaced together when the block is rebuilt.
+``runs/handoff_figures.rst`` come from the release run ``release_1_4``
+(``runs/release_1_4.rst``), the clean build of commit 59b340d. They are
+those of the revised block, the metal-only revision of release 1.2's base
+layers, and cover its full sign-off run, its own checks and its views. The
+revised block's views are in ``build/eco/views/``, built by
+``make signoff-eco``, which is the revised block's level of
+``make signoff``. The figures are replaced together when the block is
+rebuilt.
 
 Views
 =====
 
 ``make views`` builds the hand-off views from the final database into
-``build/views/`` (``VIEWS_DIR``), together with their logs. The views are
-not committed.
+``build/views/`` (``VIEWS_DIR``), together with their logs. These are the
+base's views. The revised block's views come from the ECO's level,
+``make signoff-eco``, into ``build/eco/views/``. The views are not
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +250,7 @@ Power
    * - total, the testbench run ``test=workload``, func mode, typical corner
      - 57.88 mW
    * - internal, switching, leakage
-     - 44.21, 13.65, 0.013 mW
+     - 44.21, 13.66, 0.013 mW
    * - clock network
      - 22.86 mW
    * - eight macros
@@ -281,21 +287,21 @@ clock pins, on the routed block with the sign-off parasitics
    * - ``clk_ro``
      - the readout clock pad
      - 10 ns
-     - 1.826 to 2.270 ns, lane registers 2.467 ns
-     - 0.777 to 0.929 ns, lane registers 1.067 ns
+     - 1.828 to 2.271 ns, lane registers 2.467 ns
+     - 0.778 to 0.929 ns, lane registers 1.067 ns
      - 2.077, 0.855 ns
    * - ``pclk``
      - the APB master
      - 40 ns
-     - 0.903 to 0.930 ns
-     - 0.351 to 0.368 ns
-     - 0.911, 0.357 ns
+     - 0.899 to 0.928 ns
+     - 0.350 to 0.366 ns
+     - 0.908, 0.356 ns
    * - ``scan_clk``
      - the tester, shift only
      - 40 ns
-     - at most 2.521 ns
+     - at most 2.522 ns
      - at most 1.086 ns
-     - 2.188, 0.907 ns
+     - 2.189, 0.907 ns
 
 The insertion ranges leave out the macro clock pins and the lane registers,
 which the skew schedule places on purpose.
@@ -309,8 +315,8 @@ block's insertion delay, which the plan holds to 2.7 ns at most to any
 flip-flop or macro pin. On the routed block the latest ``clk_line``
 register is at 2.386 ns at slow and 1.043 ns at fast. The 279 top-edge
 registers that meet the ``eoc_*``, ``frame_sync`` and ``row_*`` pins are
-within 0.213 ns of the clock's mean arrival at slow (limit 0.5 ns) and
-0.080 ns at fast, and the port budgets count from that mean
+within 0.214 ns of the clock's mean arrival at slow (limit 0.5 ns) and
+0.081 ns at fast, and the port budgets count from that mean
 (``runs/handoff_figures.rst``).
 
 Skew schedule as built
@@ -334,9 +340,9 @@ plan, Lane offset).
      - within 100 ps
    * - ``A_CLK``, bank 0
      - -0.90
-     - -0.875
+     - -0.879
      - -0.41
-     - -0.363
+     - -0.364
      - both
    * - ``A_CLK``, bank 1
      - -0.90
@@ -364,13 +370,13 @@ plan, Lane offset).
      - both
    * - ``B_CLK``, bank 1
      - -0.90
-     - -0.878
+     - -0.879
      - -0.41
      - -0.373
      - both
    * - ``B_CLK``, bank 2
      - -0.90
-     - -0.876
+     - -0.877
      - -0.41
      - -0.369
      - both
@@ -459,7 +465,7 @@ inputs through each capture cycle and strobes the outputs after it.
 resets switch on ``scan_clk``, and capture is timed.
 
 The views give these figures at the pins, in ns, worst over each group and
-without derates (``runs/handoff_views.rst``). Setup and hold are against
+without derates (``runs/handoff_figures.rst``). Setup and hold are against
 the clock's edge at its pin, clock-to-output at the loads above.
 
 .. list-table::
@@ -484,13 +490,13 @@ the clock's edge at its pin, clock-to-output at the loads above.
    * - APB inputs
      - pclk
      - setup, hold
-     - 3.278, 0.412
-     - 1.190, 0.150
+     - 3.291, 0.409
+     - 1.190, 0.149
    * - ``scan_in``, shift
      - scan_clk
      - setup, hold
-     - -0.512, 1.237
-     - -0.322, 0.545
+     - -0.565, 1.237
+     - -0.326, 0.555
    * - ``row_*``
      - clk_line
      - clock-to-output
@@ -499,8 +505,8 @@ the clock's edge at its pin, clock-to-output at the loads above.
    * - APB outputs
      - pclk
      - clock-to-output
-     - 2.068
-     - 0.774
+     - 1.978
+     - 0.747
    * - ``lane_d``
      - clk_ro
      - clock-to-output
@@ -514,8 +520,8 @@ the clock's edge at its pin, clock-to-output at the loads above.
    * - ``scan_out``, shift
      - scan_clk
      - clock-to-output
-     - 3.741
-     - 1.528
+     - 3.748
+     - 1.529
 
 Resets
 ======
@@ -830,7 +836,7 @@ Output setup and hold pass in both modes at every corner, the ``clk_line``
 and ``scan_clk`` port registers are within their skew limits, and every
 switching port meets a buffer.
 
-* ``lane_d`` output hold at fast is +0.131 ns in flat sign-off and
+* ``lane_d`` output hold at fast is +0.130 ns in flat sign-off and
   +0.086 ns in a wrapper timed on the fast view alone
   (``runs/handoff_figures.rst``). The wrapper cannot credit the clock path
   that ``lane_d`` and ``lane_clk`` share inside the block
