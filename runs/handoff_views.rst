@@ -16,9 +16,13 @@ passed 29 checks with 0 failures on them.
 Release 1.2 (``runs/release_1_2.rst``) adds the hand-off SDC written for any
 timer, the chain table and the chip view of the lanes
 (``runs/handoff_sdc.rst``). ``make check-views`` passed 48 checks with 0
-failures on its views (final database sha256 858f72fe...), and the figures
-of the views in ``doc/integration.rst`` are that build's. The tables below
-are release 1.0's.
+failures on its views (final database sha256 858f72fe...).
+
+Release 1.4 (``runs/release_1_4.rst``) builds the base's views into
+``build/views`` and the revised block's into ``build/eco/views``, and
+``make check-views`` passed 48 checks with 0 failures on each. The figures
+of the views in ``doc/integration.rst`` are those of the revised block
+(``runs/handoff_figures.rst``). The tables below are release 1.0's.
 
 Checks of the release views
 ---------------------------

@@ -8,8 +8,9 @@ from a clean checkout with nothing set but ``PATH``, ``PDK_ROOT`` and
 ``FLOW_HOME`` and an empty ``HOME``. One command, ``make signoff
 SIGNOFF_FLAGS=--record``, rebuilt the base and signed it off with its own
 configuration, then signed off the revised block with the ECO's
-configuration. Both ended in SIGNOFF PASS with every own check passing. The
-commits after 59b340d add records and documents only.
+configuration. Both ended in SIGNOFF PASS with every own check passing, and
+``signoff run --release`` passed on both configurations. The commits after
+59b340d add records and documents only.
 
 The base that the build rebuilt is release 1.2's, as ``make metal-base``
 printed before the metal-only stage and again before the revision's sign-off:
@@ -70,13 +71,13 @@ FLOW_HOME=/opt/orfs/flow HOME=/tmp/relhome14`` in front.
        passed``, 14 figures of each written to runs/signoff.csv, and
        ``SIGNOFF TARGETS PASSED`` for both configurations
    * - ``signoff run eco/gridiron_zse_eco.toml --release -j 7``
-     - RELEASE_ECO_TIME
-     - RELEASE_ECO_RESULT
+     - 8 min 14 s
+     - SIGNOFF PASS, 30 checks passed, goals 7 of 7 and record 16 of 16
    * - ``signoff run signoff/gridiron_zse.toml --release -j 7``
-     - RELEASE_BASE_TIME
-     - RELEASE_BASE_RESULT
+     - 8 min 20 s, beside the one above
+     - SIGNOFF PASS, 29 checks passed, record 16 of 16
    * - ``python3 scripts/handoff_figures.py``
-     - seconds
+     - under a minute
      - status 0, the revised block's figures (runs/handoff_figures.rst)
 
 Lock is not applicable in the release checkout, which has no shared lock
@@ -120,6 +121,16 @@ sign-off's frozen check wrote (``build/signoff/gridiron_zse_eco/frozen``):
 The worst setup at slow is +0.555 ns on the base and on the revised block
 (0.55552 and 0.554795 ns in runs/signoff.csv), and the worst hold at slow is
 0.008546 ns on both. Release 1.3 had moved them to 0.548185 and 0.007904 ns.
+The APB clock-to-output at slow in the views is 1.978 ns, against 1.973 ns
+for the base in the same build (``scripts/handoff_figures.py`` with
+``--flow build/flow --signoff build/signoff/gridiron_zse --views
+build/views --final 10_final.odb --gds final.gds``) and 2.068 ns for
+release 1.3. Compared output by output, the largest delay in each output's
+arcs of the slow views is 5.5 ps later for ``apb_prdata[31]`` and 4.6 ps
+later for ``apb_prdata[0]`` on the revised block, and at most 1.2 ps later
+for any other APB output. Their own wires did not move, so the new wires
+beside them are the likely cause, through coupling; we did not trace it
+further.
 The paths through the nets that the patch reads or moves, at slow in func
 mode, from ``build/eco/flow/reports/11_metal_timing.txt``:
 
@@ -197,5 +208,9 @@ Open items
 * No spare flop can serve a metal-only change (Gridiron-ZSE integration,
   Spare cells).
 * Two surviving mutants (runs/mutants.rst).
+* The comment in ``eco/metal_patch.tcl`` still names
+  ``flow/metal_locate.py``, which is now ``eco/metal_locate.py``. The
+  comment in ``constraints/skew_schedule.tsv`` still states the ratio 0.46.
+  Correcting either reruns a stage.
 * signoff/pending is empty, and no locked limit misstates the
   requirements.

@@ -394,3 +394,27 @@ deck's, where they ran. Area is the standard-cell area.
      - 0
      - 0 router, 0 deck
      - 948,830 with 9,635 of spares
+   * - metal_eco, one pass, untyped held wires (trial before 8b32260)
+     - 11_metal scratch route
+     -
+     -
+     -
+     - 0
+     - 2 router
+     -
+   * - metal_eco, two passes, held patches missing (8b32260)
+     - 11_metal, sign-off on GDS
+     - +0.555
+     - 0
+     - +0.009
+     - 0
+     - 0 router, 1 deck (``M2.b``)
+     - 948,830 with 9,635 of spares
+   * - release_1_4, clean checkout of 59b340d
+     - final GDS of base and revision, both sign-offs, views, release run
+     - +0.555
+     - 0
+     - +0.009, +0.015 at fast
+     - 0
+     - 0 router, 0 deck
+     - 948,830 with 9,635 of spares

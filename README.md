@@ -4,30 +4,30 @@ Gridiron-ZSE is the zero-suppression engine of a binary-readout vertex-detector 
 
 ![Placed cells by unit, with the macros, the notch and the pins, drawn from the final database by `make layout-png`](doc/layout.png)
 
-Release 1.3 is the first metal-only revision of release 1.2: revision 1 of the RTL, in which `CONTROL` resets with `run` clear and `ID` reads 0x5A5E_0002, made on release 1.2's base layers with four spare cells and new wires on Metal2 to Metal5 (runs/metal_revision.rst). It is the flow of commit 6d5c09f, built from a clean checkout and signed off with an empty pending list. `make signoff` rebuilt the base, whose `10_final.odb` equals release 1.2's byte for byte, applied the change, and ended in SIGNOFF PASS on the revised block, frozen, equiv and rtl included, with every own check and `make check-views` passing. `signoff run --release` ended in SIGNOFF PASS (runs/release_1_3.rst). Every figure below comes from that release build.
+Release 1.4 is revision 1 of the RTL, in which `CONTROL` resets with `run` clear and `ID` reads 0x5A5E_0002, made as a metal-only ECO on release 1.2's final database with four spare cells and new wires on Metal2 to Metal5, and every other wire held (runs/metal_eco.rst). It is the flow of commit 59b340d, built from a clean checkout and signed off with an empty pending list (runs/release_1_4.rst). `make signoff` rebuilt the base, whose `10_final.odb` equals release 1.2's byte for byte, and signed it off again with its own configuration. It then applied the change and signed the revised block off with the ECO's configuration. Both ended in SIGNOFF PASS, with frozen, equiv, rtl and gatesim among the revision's checks and every own check passing on both layouts, `make check-views` included. `signoff run --release` ended in SIGNOFF PASS on both configurations. Every figure below comes from the revised block of that build.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells | about 32,000 | 31,589 logic cells in the synthesis of revision 1, 7,919 registers, and 600 spare cells apart, 4 of them used | release_1_3 |
-| metal-only change | base layers, placement, clock tree, pins and TopMetal unchanged | 0 cells added, removed, resized or moved, 190 nets rerouted | release_1_3, metal_revision |
-| outline | die at most 3,455,000 um2, 52% starting utilization | 1,896 x 1,822 um less a 664 x 729 um notch, 3,454,512 um2, 52.11% at the floorplan | release_1_3, floorplan_fixed_outline |
-| setup, func, slow / typical / fast | 0 | +0.548 / +2.796 / +3.156 ns | release_1_3 |
-| hold, func, slow / typical / fast | 0 | +0.008 / +0.012 / +0.014 ns | release_1_3 |
-| hold, shift, slow / typical / fast | 0 | +0.008 / +0.012 / +0.014 ns | release_1_3 |
-| `lane_d` hold at fast, flat and as the chip reads the views | 0 | +0.131 and +0.086 ns | release_1_3, lane_offset |
-| port skew, clock slew | 0.5 ns in func and 1.2 ns in shift, 150 ps at typical | 0.213 ns in func, 0.308 ns in shift, 95 ps | release_1_3 |
-| skew schedule, each offset within 100 ps of plan | slow and fast, no offset over 1.2 ns, lanes at least 0.48 ns at fast | 20 of 20 offsets (16 macro clock pins, 4 lane registers) and 32 of 32 scanner spreads at each corner, lanes +1.180 ns at slow and +0.511 ns at fast | release_1_3 |
-| skew within a domain, insertion delay | 0.6 ns, 2.7 ns | clk_line 0.485 ns at slow, at most 2.467 ns | release_1_3 |
-| domains' shift insertion, from the line domain's | 0.32 ns at slow, 0.12 ns at fast | readout 0.058 and 0.033 ns, APB 0.151 and 0.047 ns | release_1_3 |
-| capacitance, fanout, slew, port buffers | 0 pins over | 0 | release_1_3 |
-| hold buffers | under 8% of cell area | 1.01% | release_1_3 |
-| static IR drop | 3% per rail | 0.092% | release_1_3 |
-| DRC, LVS | clean | 0 deck markers, 0 router markers, LVS clean | release_1_3 |
-| power, workload run | | 57.88 mW at typical | release_1_3 |
-| drain of four full memories | at most 82,000 ns | 81,920 ns | release_1_3 |
-| testbench, gate simulation | every run passes | 12 of 12 on RTL, 24 of 24 on netlists | release_1_3 |
-| line and branch coverage | 90% | 99.69% and 99.28% | release_1_3 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | release_1_3, mutants |
+| cells | about 32,000 | 31,589 logic cells in the synthesis of revision 1, buffers and ties aside, 7,919 registers, and 600 spare cells apart, 4 of them used | release_1_4 |
+| metal-only change | base layers, placement, clock tree, pins and TopMetal unchanged, only touched nets rerouted | 0 cells added, removed, resized or moved, 11 nets rerouted, all 11 touched by the patch, none a clock net | release_1_4, metal_eco |
+| outline | die at most 3,455,000 um2, 52% starting utilization | 1,896 x 1,822 um less a 664 x 729 um notch, 3,454,512 um2, 52.11% at the floorplan | release_1_4, floorplan_fixed_outline |
+| setup, func, slow / typical / fast | 0 | +0.555 / +2.796 / +3.156 ns | release_1_4 |
+| hold, func, slow / typical / fast | 0 | +0.009 / +0.012 / +0.015 ns | release_1_4 |
+| hold, shift, slow / typical / fast | 0 | +0.009 / +0.012 / +0.015 ns | release_1_4 |
+| `lane_d` hold at fast, flat and as the chip reads the views | 0 | +0.130 and +0.086 ns | release_1_4, lane_offset |
+| port skew, clock slew | 0.5 ns in func and 1.2 ns in shift, 150 ps at typical | 0.214 ns in func, 0.306 ns in shift, 95 ps | release_1_4 |
+| skew schedule, each offset within 100 ps of plan | slow and fast, no offset over 1.2 ns, lanes at least 0.48 ns at fast | 20 of 20 offsets (16 macro clock pins, 4 lane registers) and 32 of 32 scanner spreads at each corner, lanes +1.179 ns at slow and +0.511 ns at fast | release_1_4 |
+| skew within a domain, insertion delay | 0.6 ns, 2.7 ns | clk_line 0.485 ns at slow, at most 2.467 ns | release_1_4 |
+| domains' shift insertion, from the line domain's | 0.32 ns at slow, 0.12 ns at fast | readout +0.058 and +0.033 ns, APB -0.148 and -0.046 ns | release_1_4 |
+| capacitance, fanout, slew, port buffers | 0 pins over | 0 | release_1_4 |
+| hold buffers | under 8% of cell area | 1.01% | release_1_4 |
+| static IR drop | 3% per rail | 0.092% | release_1_4 |
+| DRC, LVS | clean | 0 deck markers, 0 router markers, LVS clean | release_1_4 |
+| power, workload run | | 57.88 mW at typical | release_1_4 |
+| drain of four full memories | at most 82,000 ns | 81,920 ns | release_1_4 |
+| testbench, gate simulation | every run passes | 12 of 12 on RTL, 24 of 24 on netlists | release_1_4 |
+| line and branch coverage | 90% | 99.69% and 99.28% | release_1_4 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | release_1_4, mutants |
 
 ## State
 
@@ -43,7 +43,7 @@ Release 1.3 is the first metal-only revision of release 1.2: revision 1 of the R
 ## Required tools
 
 - `signoff`, the project's sign-off command. Only its SIGNOFF PASS signs the block off.
-- Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, KLayout, `python3` with the KLayout module (`klayout.db`) and GNU make, all found on `PATH`.
+- Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, KLayout, `python3` with the KLayout module (`klayout.db`), GNU make, `patch` and `diff`, all found on `PATH`.
 - The IHP SG13G2 kit under `$PDK_ROOT` and the flow scripts' platform files under `$FLOW_HOME/platforms/ihp-sg13g2`, read in place.
 - `PATH`, `PDK_ROOT` and `FLOW_HOME` are the only variables the build needs. `make check-tools`, the first step of `make signoff`, names any tool, module or kit file that it cannot find.
 
@@ -56,7 +56,7 @@ Release 1.3 is the first metal-only revision of release 1.2: revision 1 of the R
 
 It fails unless both verdicts are SIGNOFF PASS and every own check passes, and names what failed. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv for both.
 
-The test command is `bash .ci/run`, which runs `make ci`: the reference model's unit tests; the revision's copy of the sources with its patches, whose model must write its patched cases and pass its unit tests; `signoff run signoff/gridiron_zse.toml --only lock,design,bench,coverage,mutants` beside `signoff run eco/gridiron_zse_eco.toml --only lock,design,bench`; the flow through placement and scan stitching with the floorplan and scan check; and `signoff run --early` on the stitched database.
+The test command is `bash .ci/run`, which runs `make ci`: the reference model's unit tests; the revision's copy of the sources with its patches, whose model must write its patched cases and pass its unit tests; `signoff run signoff/gridiron_zse.toml --only lock,design,bench,coverage,mutants` beside `signoff run eco/gridiron_zse_eco.toml --only lock,design,bench`; the flow through placement and scan stitching with the floorplan and scan check; and `signoff run --early` on the stitched database. It took 6 min 46 s from a clean checkout of commit 59b340d, which holds release 1.4's flow (runs/release_1_4.rst).
 
 ## Layout of the repository
 
