@@ -36,7 +36,7 @@ metal-synth: $(ECO_DESIGN)
 # nets are routed in scratch sessions that hold every other net, and their
 # wires are spliced into the patched DEF. The final database is the patched
 # one with those wires, and its DEF must equal the spliced DEF.
-METAL_SCRIPTS = eco/metal.tcl eco/metal_patch.tcl eco/metal_route.tcl eco/metal_splice.py eco/metal_final.tcl eco/rerouted_nets.py
+METAL_SCRIPTS = eco/metal.tcl eco/metal_patch.tcl eco/def_nets.tcl eco/metal_route.tcl eco/metal_splice.py eco/metal_final.tcl eco/rerouted_nets.py
 
 $(ECO_FLOW)/11_metal.stamp: FORCE
 	$(call stamp,$(METAL_SCRIPTS) $(METAL_BASE) $(KIT),$(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_LAYER_ADJUSTMENTS))

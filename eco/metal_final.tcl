@@ -10,29 +10,14 @@ set tech [ord::get_db_tech]
 
 # ROUTED ENTRIES OF THE TOUCHED NETS
 set touched [split [string trim [read [open $reports/11_metal_touched.txt]]] "\n"]
-set entries {}
-set handle [open $out/11_spliced.def]
-set inside 0
-set name ""
-while {[gets $handle line] >= 0} {
-  if {[regexp {^NETS \d+ ;} $line]} {
-    set inside 1
-    continue
-  }
-  if {!$inside} {
-    continue
-  }
-  if {[regexp {^END NETS} $line]} {
-    break
-  }
-  if {[regexp {^    - (\S+) } $line -> entry_name]} {
-    set name [expr {$entry_name in $touched ? $entry_name : ""}]
-  }
-  if {$name ne ""} {
-    dict append entries $name " $line"
+source eco/def_nets.tcl
+proc add_entry {net line} {
+  if {$net in $::touched} {
+    dict append ::entries $net " $line"
   }
 }
-close $handle
+set entries {}
+read_def_nets $out/11_spliced.def add_entry
 
 # WIRES
 # Each statement of the DEF's routing becomes one path of the wire, as the

@@ -8,7 +8,7 @@
 # ID READS 0x5A5E_0002
 # On an ID read, bit 0 of the read data now loads 0 and bit 1 loads 1. The
 # base already decodes an ID read (psel, penable, no pready, not waiting, a
-# read, paddr[11:2] zero) in the NOR3 _69984_, which flow/metal_locate.py finds
+# read, paddr[11:2] zero) in the NOR3 _69984_, which eco/metal_locate.py finds
 # in the cone of the read data registers.
 set metal_id_read {_69984_/Y}
 set metal_gates [list \

@@ -34,34 +34,15 @@ foreach name [split [string trim [read [open $nets_file]]] "\n"] {
 # PATCHES
 # RECT patches of each net in the DEF's NETS section, which the wire's path
 # iterator does not return
-proc def_patches {path} {
-  set patches {}
-  set net ""
-  set inside 0
-  set handle [open $path]
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^NETS \d+ ;} $line]} {
-      set inside 1
-      continue
-    }
-    if {!$inside} {
-      continue
-    }
-    if {[regexp {^END NETS} $line]} {
-      break
-    }
-    if {[regexp {^    - (\S+) } $line -> name]} {
-      set net $name
-    }
-    # A wire of a non-default rule writes TAPER after its layer
-    if {[regexp {(?:ROUTED|NEW) (\S+)[^(]*\( (\d+) (\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y left bottom right top]} {
-      dict lappend patches $net [list $layer [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]
-    }
+source eco/def_nets.tcl
+proc add_patch {net line} {
+  # A wire of a non-default rule writes TAPER after its layer
+  if {[regexp {(?:ROUTED|NEW) (\S+)[^(]*\( (\d+) (\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y left bottom right top]} {
+    dict lappend ::patches $net [list $layer [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]
   }
-  close $handle
-  return $patches
 }
-set patches [def_patches $input]
+set patches {}
+read_def_nets $input add_patch
 
 proc hold_box {swire layer x1 y1 x2 y2} {
   if {$layer eq "NULL"} {
