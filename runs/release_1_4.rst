@@ -9,8 +9,14 @@ from a clean checkout with nothing set but ``PATH``, ``PDK_ROOT`` and
 SIGNOFF_FLAGS=--record``, rebuilt the base and signed it off with its own
 configuration, then signed off the revised block with the ECO's
 configuration. Both ended in SIGNOFF PASS with every own check passing, and
-``signoff run --release`` passed on both configurations. The commits after
-59b340d add records and documents only.
+``signoff run --release`` passed on both configurations. After 59b340d,
+commit cb58db7 moved the DEF reader of the metal-only stage's two sessions into
+one proc (``eco/def_nets.tcl``) and corrected a comment of the patch.
+``make metal`` at cb58db7, on a copy of the base, wrote ``11_metal.odb``,
+``11_metal.def``, the used-spare list and the stage's report byte for byte
+as the release build did (``11_metal.odb`` sha256 b9a3d2fe...), so the
+release's sign-off stands for it. The other commits after 59b340d add
+records and documents only.
 
 The base that the build rebuilt is release 1.2's, as ``make metal-base``
 printed before the metal-only stage and again before the revision's sign-off:
@@ -208,9 +214,7 @@ Open items
 * No spare flop can serve a metal-only change (Gridiron-ZSE integration,
   Spare cells).
 * Two surviving mutants (runs/mutants.rst).
-* The comment in ``eco/metal_patch.tcl`` still names
-  ``flow/metal_locate.py``, which is now ``eco/metal_locate.py``. The
-  comment in ``constraints/skew_schedule.tsv`` still states the ratio 0.46.
-  Correcting either reruns a stage.
+* The comment in ``constraints/skew_schedule.tsv`` still states the ratio
+  0.46. Correcting it reruns the clock tree stage of the base.
 * signoff/pending is empty, and no locked limit misstates the
   requirements.
