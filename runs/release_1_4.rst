@@ -201,7 +201,9 @@ Continuous integration
 ``PATH`` and an empty ``HOME``, took 6 min 46 s and ended with status 0
 (``real 6m45.941s``). It applied the revision's patches to a copy, checked
 that the patched model writes the patched cases, and passed the revision's
-design and bench checks beside the base's.
+design and bench checks beside the base's. On commit 74b0e27, the stage's
+refactoring and the records included, it took 6 min 49 s and ended with
+status 0 again (``real 6m49.328s``).
 
 Open items
 ----------
