@@ -61,19 +61,27 @@ lassign [spare_clock_faults [ord::get_db_block]] spare_faults enabled spare_flop
 foreach fault $spare_faults {
   verdict 0 "spare clock: $fault"
 }
-set sinks {}
+# all_registers leaves the clock gates out, so their CLK pins are found by name
 set spare_gate_times {}
+set spare_gate_pins [get_pins -quiet spare_*_icg_*/CLK]
+if {[llength $spare_gate_pins] != $spare_gates} {
+  verdict 0 "[llength $spare_gate_pins] spare clock gate CLK pins found by name for $spare_gates spare clock gates"
+}
+foreach pin $spare_gate_pins {
+  set clocks [get_property $pin clocks]
+  set name [get_full_name $pin]
+  if {[llength $clocks] != 1} {
+    verdict 0 "$name: a spare clock gate reached by [llength $clocks] clocks"
+  } elseif {[set time [arrival $pin]] ne ""} {
+    dict lappend spare_gate_times [get_name [lindex $clocks 0]] $time
+  } else {
+    verdict 0 "$name: no arrival at a spare clock gate"
+  }
+}
+set sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set clocks [get_property $pin clocks]
   set name [get_full_name $pin]
-  if {[string match spare_*_icg_*/CLK $name]} {
-    if {[llength $clocks] != 1} {
-      verdict 0 "$name: a spare clock gate reached by [llength $clocks] clocks"
-    } elseif {[set time [arrival $pin]] ne ""} {
-      dict lappend spare_gate_times [get_name [lindex $clocks 0]] $time
-    }
-    continue
-  }
   if {[string match spare_* $name] && [regexp {^(spare_tile\d+_[a-z]+)_flop_} $name -> group]
         && ![dict exists $enabled ${group}_icg_0]} {
     if {[llength $clocks]} {
