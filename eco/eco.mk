@@ -85,7 +85,7 @@ METAL_CLOCK_SPACING = 3
 # would cover its access.
 METAL_PIN_ACCESS_UM = 1.0
 
-METAL_SCRIPTS = eco/metal.tcl eco/def_nets.tcl eco/clock_nets.tcl eco/pin_access.tcl eco/metal_route.tcl eco/metal_splice.py eco/metal_final.tcl eco/rerouted_nets.py
+METAL_SCRIPTS = eco/metal.tcl eco/def_nets.tcl eco/clock_nets.tcl eco/pin_access.tcl eco/wire_shapes.tcl eco/metal_route.tcl eco/metal_splice.py eco/metal_final.tcl eco/rerouted_nets.py
 
 $(ECO_FLOW)/11_metal.stamp: FORCE
 	$(call stamp,$(METAL_SCRIPTS) $(CHANGE_DIR)/metal_patch.tcl $(METAL_BASE) $(KIT),$(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_LAYER_ADJUSTMENTS) $(METAL_CLOCK_SPACING) $(METAL_PIN_ACCESS_UM))
@@ -127,7 +127,7 @@ $(ECO_FLOW)/11_metal.odb: $(ECO_FLOW)/11_metal.stamp
 # Every new wire keeps the spacing of each held net's non-default rule
 metal-spacing: $(ECO_FLOW)/reports/11_metal_spacing.txt
 
-$(ECO_FLOW)/reports/11_metal_spacing.txt: $(ECO_FLOW)/11_metal.odb eco/metal_spacing.tcl eco/clock_nets.tcl eco/pin_access.tcl
+$(ECO_FLOW)/reports/11_metal_spacing.txt: $(ECO_FLOW)/11_metal.odb eco/metal_spacing.tcl eco/clock_nets.tcl eco/pin_access.tcl eco/wire_shapes.tcl
 	SPACING_DB=$< SPACING_DEF=$(ECO_FLOW)/11_metal.def SPACING_CLOCK=$(METAL_CLOCK_SPACING) SPACING_PIN_ACCESS=$(METAL_PIN_ACCESS_UM) SPACING_NETS=$(ECO_FLOW)/reports/11_metal_touched.txt $(OPENROAD) eco/metal_spacing.tcl > $@.tmp 2>&1 \
 	  || { tail -12 $@.tmp; exit 1; }
 	@tail -1 $@.tmp

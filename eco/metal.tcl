@@ -296,41 +296,17 @@ proc add_access_via {net via x y} {
     }
   }
 }
+source eco/wire_shapes.tcl
 foreach net [$block getNets] {
-  set name [$net getName]
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getBlockVia]
-        }
-        add_access_via $name $via {*}[$box getViaXY]
-      } elseif {[$box getTechLayer] eq $access_layer} {
-        add_access_shape $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    }
+  set shapes [special_shapes $net]
+  if {[$net getWire] ne "NULL"} {
+    lappend shapes {*}[wire_shapes [$net getWire]]
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        add_access_via $name $via {*}[$shape getViaXY]
-      } elseif {[$shape getTechLayer] eq $access_layer} {
-        add_access_shape $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-      }
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      add_access_via [$net getName] {*}[lrange $shape 1 end]
+    } elseif {[lindex $shape 1] eq $access_layer} {
+      add_access_shape [$net getName] {*}[lrange $shape 2 end]
     }
   }
 }

@@ -140,6 +140,7 @@ proc hold_via_spacing {net via x y} {
 # detailed router extends both ends of an untyped special wire by half its
 # width. The global router takes no account of held signal wires, so each
 # also stands as an obstruction until global routing is done.
+source eco/wire_shapes.tcl
 set tech [ord::get_db_tech]
 set held 0
 set held_shapes 0
@@ -151,19 +152,13 @@ foreach net [$block getNets] {
   }
   # Nets that the first pass held are special already
   if {[$net isSpecial]} {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia]} {
-          lappend held_blockages [odb::dbObstruction_create $block [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-          hold_rule_spacing $net [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        } else {
-          lassign [$box getViaXY] x y
-          set via [$box getTechVia]
-          if {$via eq "NULL"} {
-            set via [$box getBlockVia]
-          }
-          hold_via_spacing $net $via $x $y
-        }
+    foreach shape [special_shapes $net] {
+      if {[lindex $shape 0] eq "via"} {
+        hold_via_spacing $net {*}[lrange $shape 1 end]
+      } else {
+        set box [lrange $shape 1 end]
+        lappend held_blockages [odb::dbObstruction_create $block {*}$box]
+        hold_rule_spacing $net {*}$box
       }
     }
     incr held
@@ -172,26 +167,15 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set swire [odb::dbSWire_create $net ROUTED]
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          lassign [$shape getViaXY] x y
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $swire $via $x $y STRIPE
-          hold_via_spacing $net $via $x $y
-          incr held_shapes
-        } else {
-          hold_box $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-          hold_rule_spacing $net [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-        }
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        odb::dbSBox_create $swire $via $x $y STRIPE
+        hold_via_spacing $net $via $x $y
+        incr held_shapes
+      } else {
+        hold_box $swire {*}[lrange $shape 1 end]
+        hold_rule_spacing $net {*}[lrange $shape 1 end]
       }
     }
     if {[dict exists $patches $name]} {

@@ -40,32 +40,23 @@ set patches {}
 read_def_nets $::env(SPACING_DEF) add_patch
 
 # Routing-layer shapes of a net's wire, vias and patches as {LAYER X1 Y1 X2 Y2}
+source eco/wire_shapes.tcl
 proc net_shapes {net} {
   set shapes {}
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return $shapes
   }
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        foreach box [$via getBoxes] {
-          lappend shapes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-        }
-      } else {
-        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via x y
+      foreach box [$via getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
       }
+    } else {
+      lassign $shape kind layer x1 y1 x2 y2
+      lappend shapes [list [$layer getName] $x1 $y1 $x2 $y2]
     }
   }
   if {[dict exists $::patches [$net getName]]} {
