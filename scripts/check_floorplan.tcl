@@ -952,9 +952,10 @@ foreach entry $usage {
 
 # REACH
 # From every logic cell to the nearest unused spare of each gate kind and
-# of each of its domains' flops, in Manhattan distance between centres.
-# SPARE_REACH_LIMIT, in um, replaces both limits to show the check failing.
+# of each of its domains' flops, by the rules of scripts/spare_reach.tcl,
+# which the metal-only stage shares
 source flow/clock_domains.tcl
+source scripts/spare_reach.tcl
 set roots {}
 foreach entry $::env(SPARE_DOMAINS) {
   lassign [split $entry :] domain mux
@@ -963,48 +964,19 @@ foreach entry $::env(SPARE_DOMAINS) {
 set logic [logic_domains $block $roots]
 set reach_faults {}
 set reach_report {}
-set gate_limit [expr {$::env(SPARE_GATE_REACH) * $units}]
-set flop_limit [expr {$::env(SPARE_FLOP_REACH) * $units}]
-if {[info exists ::env(SPARE_REACH_LIMIT)]} {
-  set gate_limit [expr {$::env(SPARE_REACH_LIMIT) * $units}]
-  set flop_limit $gate_limit
-}
 foreach kind [concat [dict keys $spare_kinds] [lmap domain $domain_names { set domain ${domain}_flop }]] {
-  set domain [expr {[string match *_flop $kind] ? [lindex [split $kind _] 0] : ""}]
-  set limit [expr {$domain eq "" ? $gate_limit : $flop_limit}]
-  set spares [expr {[dict exists $usable $kind] ? [dict get $usable $kind] : {}}]
-  set worst {-1 "" ""}
-  set cells 0
-  set beyond 0
-  foreach cell $logic {
-    lassign $cell name x y domains
-    if {$domain ne "" && $domain ni $domains} {
-      continue
-    }
-    incr cells
-    set nearest {inf ""}
-    foreach spare $spares {
-      set distance [expr {abs([lindex $spare 0] - $x) + abs([lindex $spare 1] - $y)}]
-      if {$distance < [lindex $nearest 0]} {
-        set nearest [list $distance [lindex $spare 2]]
-      }
-    }
-    if {[lindex $nearest 0] > [lindex $worst 0]} {
-      set worst [list [lindex $nearest 0] $name [lindex $nearest 1]]
-    }
-    if {[lindex $nearest 0] > $limit} {
-      incr beyond
-    }
-  }
-  if {!$cells} {
-    lappend reach_faults "no logic cell in domain $domain"
+  set limit [reach_limit $kind $units]
+  set cells [reach_cells $logic $kind]
+  if {![llength $cells]} {
+    lappend reach_faults "no logic cell in domain [reach_domain $kind]"
     continue
   }
-  lassign $worst distance name spare
+  set spares [expr {[dict exists $usable $kind] ? [dict get $usable $kind] : {}}]
+  lassign [reach_worst [reach_nearest $cells $spares] $spares $limit] count beyond distance name spare
   set text [expr {$spare eq "" ? "no unused $kind for $name" : [format "%.1f um from %s to %s" [um $distance] $name $spare]}]
-  puts [format "      %-22s %-13s worst %s over %d logic cells, limit %.0f" "" $kind $text $cells [um $limit]]
+  puts [format "      %-22s %-13s worst %s over %d logic cells, limit %.0f" "" $kind $text $count [um $limit]]
   if {$beyond} {
-    lappend reach_faults "$beyond of $cells logic cells lie beyond [um $limit] um of an unused $kind, worst $text"
+    lappend reach_faults "$beyond of $count logic cells lie beyond [um $limit] um of an unused $kind, worst $text"
   }
   lappend reach_report [format "%s %.1f" $kind [expr {$spare eq "" ? -1 : [um $distance]}]]
 }
