@@ -85,10 +85,11 @@ METAL_CLOCK_SPACING = 3
 # would cover its access.
 METAL_PIN_ACCESS_UM = 1.0
 
-METAL_SCRIPTS = eco/metal.tcl eco/def_nets.tcl eco/clock_nets.tcl eco/pin_access.tcl eco/wire_shapes.tcl eco/metal_route.tcl eco/metal_splice.py eco/metal_final.tcl eco/rerouted_nets.py
+METAL_SCRIPTS = eco/metal.tcl eco/def_nets.tcl eco/clock_nets.tcl eco/pin_access.tcl eco/wire_shapes.tcl eco/metal_route.tcl eco/metal_splice.py \
+  eco/metal_final.tcl eco/rerouted_nets.py scripts/spare_reach.tcl flow/clock_domains.tcl
 
 $(ECO_FLOW)/11_metal.stamp: FORCE
-	$(call stamp,$(METAL_SCRIPTS) $(CHANGE_DIR)/metal_patch.tcl $(METAL_BASE) $(KIT),$(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_LAYER_ADJUSTMENTS) $(METAL_CLOCK_SPACING) $(METAL_PIN_ACCESS_UM))
+	$(call stamp,$(METAL_SCRIPTS) $(CHANGE_DIR)/metal_patch.tcl $(METAL_BASE) $(KIT),$(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_LAYER_ADJUSTMENTS) $(METAL_CLOCK_SPACING) $(METAL_PIN_ACCESS_UM) $(SPARE_GATE_REACH) $(SPARE_FLOP_REACH))
 
 define metal_step
 	@echo "metal $(2)"; if ! $(1) > $(ECO_FLOW)/logs/11_metal_$(2).log 2>&1; then tail -5 $(ECO_FLOW)/logs/11_metal_$(2).log; exit 1; fi

@@ -154,9 +154,11 @@ proc tied {iterm} {
 # A gate is free when its output is open. A flop group is free when its
 # clock gate's enables are tied and every flop's output is open: its GCLK
 # is always wired, so a clock gate is judged by its enables. Its domain is
-# the clock mux that its CLK reaches through the tree.
+# the clock mux that its CLK reaches through the tree. The floorplan check
+# counts every gate and flop that no change used in the reach of its kind.
 set free {}
 set free_groups {}
+set reach_spares {}
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} {
     continue
@@ -164,6 +166,11 @@ foreach inst [$block getInsts] {
   lassign [spare_name $inst] cluster domain kind
   if {$kind eq ""} {
     error "[$inst getName] names no cluster, domain and kind of the settings"
+  }
+  if {$kind ni {tie icg}} {
+    set box [$inst getBBox]
+    dict lappend reach_spares [expr {$kind eq "flop" ? "${domain}_flop" : $kind}] \
+      [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]]
   }
   if {$kind eq "tie" || $kind eq "flop"} {
     continue
@@ -373,21 +380,64 @@ proc blocked_pins {spares pin_lists} {
   return $blocked
 }
 
-# The nearest candidate whose wired pins a via can reach
+# REACH LEFT BY A CHOICE
+# A spare is near when it lies within its kind's reach of the pins' mean.
+# Of the near spares the stage takes one whose use keeps every logic cell
+# within reach of another unused spare of the kind, then the nearest, and
+# passes over a spare whose wired pins no via reaches. The floorplan check
+# holds the changed block to that reach, whose rules both read from
+# scripts/spare_reach.tcl. Logic cells and their domains are the base's.
+source flow/clock_domains.tcl
+source scripts/spare_reach.tcl
+set logic [logic_domains $block $domain_muxes]
+set reach_cache {}
+set taken {}
+
+# Reach of a kind once the patch's spares and NAMES are used, as
+# reach_worst gives it
+proc reach_after {kind names} {
+  if {![dict exists $::reach_cache $kind]} {
+    dict set ::reach_cache $kind [reach_nearest [reach_cells $::logic $kind] [dict get $::reach_spares $kind]]
+  }
+  return [reach_worst [dict get $::reach_cache $kind] [dict get $::reach_spares $kind] [reach_limit $kind $::um] [concat $::taken $names]]
+}
+
+# The candidate to use, with its distance, place and the reach it leaves
 set passed_over {}
-proc nearest {candidates target pin_lists} {
+proc choose {candidates target pin_lists kind} {
   lassign $target target_x target_y
+  set limit [reach_limit $kind 1.0]
   set ranked {}
   foreach candidate $candidates {
     lassign [inst_point [lindex $candidate 0]] x y
     lappend ranked [list $candidate [expr {abs($x - $target_x) + abs($y - $target_y)}] [list $x $y]]
   }
+  set ordered {}
+  set index 0
   foreach entry [lsort -real -index 1 $ranked] {
-    set blocked [blocked_pins [lindex $entry 0] $pin_lists]
-    if {![llength $blocked]} {
-      return $entry
+    set near [expr {$index == 0 || [lindex $entry 1] <= $limit}]
+    set reach [expr {$near ? [reach_after $kind [lmap inst [lindex $entry 0] { $inst getName }]] : {}}]
+    lappend ordered [list {*}$entry $reach [expr {!$near}] [expr {$near ? [lindex $reach 1] : 0}]]
+    incr index
+  }
+  foreach entry [lsort -integer -index 4 [lsort -integer -index 5 [lsort -real -index 1 $ordered]]] {
+    lassign $entry candidate distance point reach
+    set name [[lindex $candidate 0] getName]
+    set blocked [blocked_pins $candidate $pin_lists]
+    if {[llength $blocked]} {
+      lappend ::passed_over [format "%s at %.2f um, no via reaches %s" $name $distance [join $blocked " "]]
+      continue
     }
-    lappend ::passed_over [format "%s at %.2f um, no via reaches %s" [[lindex $entry 0 0] getName] [lindex $entry 1] [join $blocked " "]]
+    foreach other $ordered {
+      lassign $other other_candidate other_distance other_point other_reach
+      if {$other_distance < $distance && [llength $other_reach] && [lindex $other_reach 1] > [lindex $reach 1]} {
+        lassign $other_reach cells beyond worst
+        lappend ::passed_over [format "%s at %.2f um, leaves %d of %d logic cells beyond %.0f um of an unused %s, worst %.1f um" \
+          [[lindex $other_candidate 0] getName] $other_distance $beyond $cells $limit $kind [expr {$worst / $::um}]]
+      }
+    }
+    lappend ::taken {*}[lmap inst $candidate { $inst getName }]
+    return [list $candidate $distance $point]
   }
   return {}
 }
@@ -456,9 +506,8 @@ proc output_loads {inst} {
 }
 
 # FLOPS
-# Each flop takes the free group of its domain whose first flop is nearest
-# its pins, and loads through the group's clock gate, whose enable the patch
-# wires. The clock pins stay on the tree, so the flop was a sink before.
+# Each flop takes a free group of its domain, chosen by its first flop, and
+# loads through the group's clock gate, whose enable the patch wires. The clock pins stay on the tree, so the flop was a sink before.
 set mapping {}
 foreach {name domain flop_pins gate_pins} $metal_flops {
   if {![dict exists $domain_muxes $domain]} {
@@ -468,7 +517,7 @@ foreach {name domain flop_pins gate_pins} $metal_flops {
   if {![dict exists $free_groups $domain] || ![llength [dict get $free_groups $domain]]} {
     error "no free spare flop group of domain $domain left for $name"
   }
-  set best [nearest [dict get $free_groups $domain] $target [list $flop_pins $gate_pins]]
+  set best [choose [dict get $free_groups $domain] $target [list $flop_pins $gate_pins] ${domain}_flop]
   if {![llength $best]} {
     error "no free spare flop group of domain $domain left for $name whose pins a via reaches"
   }
@@ -483,7 +532,6 @@ foreach {name domain flop_pins gate_pins} $metal_flops {
 }
 
 # GATES
-# Each gate takes the nearest unused spare of its kind
 foreach {name kind pins} $metal_gates {
   if {![dict exists $gate_masters $kind]} {
     error "gate $name names kind $kind, which is no spare gate kind"
@@ -492,7 +540,7 @@ foreach {name kind pins} $metal_gates {
   if {![dict exists $free $kind] || ![llength [dict get $free $kind]]} {
     error "no unused spare of kind $kind left for $name"
   }
-  set best [nearest [lmap inst [dict get $free $kind] { list $inst }] $target [list $pins]]
+  set best [choose [lmap inst [dict get $free $kind] { list $inst }] $target [list $pins] $kind]
   if {![llength $best]} {
     error "no unused spare of kind $kind left for $name whose pins a via reaches"
   }
@@ -560,6 +608,21 @@ foreach {name kind spare point target distance loads} $mapping {
   foreach load $loads {
     puts $handle "             load $load"
   }
+}
+
+# Reach that each used spare's kind keeps, on the changed block's logic cells
+puts $handle ""
+puts $handle "Reach kept by the kind of each used spare"
+set logic [logic_domains $block $domain_muxes]
+set reach_cache {}
+foreach {name kind spare point target distance loads} $mapping {
+  if {$kind eq "clock gate"} {
+    continue
+  }
+  set reach_kind [expr {[string match "* flop" $kind] ? "[lindex $kind 0]_flop" : $kind}]
+  lassign [reach_after $reach_kind {}] cells beyond worst cell nearest
+  puts $handle [format "  %-30s %-10s worst %.1f um from %s to %s over %d logic cells, %d beyond %.0f um" \
+    $spare $reach_kind [expr {$worst / $um}] $cell $nearest $cells $beyond [reach_limit $reach_kind 1.0]]
 }
 puts $handle ""
 puts $handle "Spares passed over"
