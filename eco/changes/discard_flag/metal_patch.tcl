@@ -8,18 +8,18 @@
 # DISCARD FLAG
 # A line-domain spare flop behind its spare clock gate. The discard register's
 # next state, high in the line cycle before the counter's event, enables the
-# gate, so the flop loads the 1 of a NAND2 whose inputs stay tied low, at the
-# edge where the discard register rises. The flag rises with the discard
-# register, so the patch taps that register's short input net. The flop
-# resets on the line domain's synchronized rst_line_n from place16430, a
-# buffer of that reset's tree with five loads, since the buffer that drives
-# the discard register's reset already has the fanout limit of 8.
+# gate and is also the flop's D, so the flop loads a 1 at the edge where the
+# discard register rises, without a spare gate for the constant. The flag
+# rises with the discard register, so the patch taps that register's short
+# input net. The flop resets on the line domain's synchronized rst_line_n
+# from place16430, a buffer of that reset's tree with five loads, since the
+# buffer that drives the discard register's reset already has the fanout
+# limit of 8.
 set metal_discard {frame_ctrl.count_discarded$_DFF_PN0_/D}
 set metal_line_reset {place16430/X}
 set metal_flops [list \
-  discarded line [list D metal_one SCD tie SCE tie RESET_B $metal_line_reset Q metal_discarded] [list GATE $metal_discard SCE tie]]
-set metal_gates [list \
-  one nand2 {A tie B tie Y metal_one}]
+  discarded line [list D $metal_discard SCD tie SCE tie RESET_B $metal_line_reset Q metal_discarded] [list GATE $metal_discard SCE tie]]
+set metal_gates {}
 
 # READ PATH
 # The response register loads STATUS bit 3 as 0 on a STATUS read, so the
