@@ -22,11 +22,11 @@ gridiron_zse_discard_flag,exceptions,25
 gridiron_zse_discard_flag,hold_slack_ns,0.060541
 gridiron_zse_discard_flag,max_delays_ns,171.429
 gridiron_zse_discard_flag,period_ns,7.143
-gridiron_zse_discard_flag,power_mw,58.1284
-gridiron_zse_discard_flag,setup_slack_ns,0.447738
+gridiron_zse_discard_flag,power_mw,58.128
+gridiron_zse_discard_flag,setup_slack_ns,0.330956
 gridiron_zse_discard_flag,synth_cells,43250
-gridiron_zse_discard_flag,timed_endpoints,45824
-gridiron_zse_discard_flag,wire_length_um,3.05599e+06
+gridiron_zse_discard_flag,timed_endpoints,45826
+gridiron_zse_discard_flag,wire_length_um,3.05538e+06
 gridiron_zse_eco,bench_drain_ns,81920
 gridiron_zse_eco,cell_area_um2,948830
 gridiron_zse_eco,core_area_um2,3.31939e+06
