@@ -8,6 +8,12 @@ release, no revision of the chip, and ``ID`` keeps its value. The folder
 bench, the netlist change ``metal_patch.tcl`` and the sign-off
 configuration ``gridiron_zse_eco.toml``.
 
+The sections from The change to The stage's checks failing once record the
+first layout of the change and the runs that led to it. That layout failed
+the floorplan check's spare reach. The section Flag from the discard net
+records the present layout, which loads the flag without a NAND2 and was
+placed by a stage that weighs the reach a spare leaves.
+
 The change
 ----------
 
@@ -287,13 +293,13 @@ check-floorplan-final`` in a scratch copy, on the layout with the served
 read from ``place15350`` and the first reset, which used the
 ``spare_tile22`` group, its NAND2 and the ``spare_tile16`` mux2, failed on
 the NAND2 instead (``worst 223.8 um from _70039_ to spare_tile60_nand2_0``).
-The stage picks the nearest free spare and does not weigh the cover left
-behind, and both layouts of this change broke the cover. We did not change
-the check or the stage for it.
-Two ways are open: take the flop's ``D`` from the discard net itself,
+The stage then picked the nearest free spare and did not weigh the cover
+left behind, and both layouts of this change broke the cover. We did not
+change the check for it.
+Two ways were open: take the flop's ``D`` from the discard net itself,
 which is 1 whenever the gate is enabled, so that no NAND2 is needed, and
 let the stage prefer, among near spares, one whose use keeps the cover.
-Neither was run.
+Both were run later (Flag from the discard net, below).
 
 We then recorded the change's figures, ``signoff run
 eco/changes/discard_flag/gridiron_zse_eco.toml -D flow=build/flow -D
@@ -437,6 +443,309 @@ The clock comparison failed on the second route above. The timing check's
 signoff-eco``, kept the six fanout lines and accepted the four clock-tree
 lines of ``spare_tile22_line_flop_0``.
 
+Flag from the discard net
+-------------------------
+
+Both ways named under Sign-off were taken at commit c6edc66.
+
+* The flop's ``D`` is the discard register's next state
+  (``frame_ctrl.count_discarded$_DFF_PN0_/D``), the net that also enables
+  its clock gate. The gate passes an edge only while that net is 1, so the
+  flop loads 1 as before, and the NAND2 ``one`` is gone.
+* The stage takes, among the spares of a kind that lie within the kind's
+  reach (200 um for gates, 300 um for flops) of the pins' mean, one whose use
+  keeps every logic cell within reach of another unused spare of that kind.
+  Of those it takes the nearest whose wired pins a via reaches. Where no
+  near spare keeps the cover, it takes the one that leaves the fewest cells
+  beyond. The
+  floorplan check's reach rules moved into ``scripts/spare_reach.tcl``,
+  which the check and the stage both source, and the stage reads the logic
+  cells and their domains with the base's ``flow/clock_domains.tcl``. The
+  stage writes the reach that each used spare's kind keeps into
+  ``reports/11_metal.rpt``.
+* The wire walk that the patch, route and spacing steps each had is one
+  file, ``eco/wire_shapes.tcl``.
+
+The floorplan check with the rules moved printed the same lines on the
+base's ``10_final.odb`` as before the move, 50 s against 52 s.
+
+The base is release 2.0's release build, copied whole into the worktree's
+``build`` with ``cp -a --reflink=auto``. Its ``10_final.odb`` has sha256
+a5be51d493a1ffcbb18fe4f08ffaf4bdd3526786f82dd5d5f20f41beb95b8f24. The
+runs used this environment and four threads:
+
+::
+
+    env -i PATH=$PATH PDK_ROOT=/opt/pdk FLOW_HOME=/opt/orfs/flow HOME=/tmp/scratch3home \
+      make metal CHANGE=discard_flag THREADS=4 ROUTE_THREADS=4
+    env -i PATH=$PATH PDK_ROOT=/opt/pdk FLOW_HOME=/opt/orfs/flow HOME=/tmp/scratch3home \
+      make check-floorplan-final CHANGE=discard_flag FINAL_DB=build/eco/discard_flag/flow/11_metal.odb \
+      FINAL_DEF=build/eco/discard_flag/flow/11_metal.def FINAL_SPARES=build/eco/discard_flag/flow/11_metal_spares.tsv \
+      LOGS=build/eco/discard_flag/flow/logs CHECKS_DIR=build/eco/discard_flag/flow/checks THREADS=4 ROUTE_THREADS=4
+    env -i PATH=$PATH PDK_ROOT=/opt/pdk FLOW_HOME=/opt/orfs/flow HOME=/tmp/scratch3home \
+      make signoff-eco CHANGE=discard_flag THREADS=4 ROUTE_THREADS=4 SIGNOFF_FLAGS=--record
+
+The second command passes the variables that ``make signoff-eco`` gives
+``signoff-level``, so the floorplan check ran on the changed block with its
+used-spare list as sign-off would run it. A variable given on make's
+command line passes to every recursive make, so ``SIGNOFF_FLAGS`` reached
+``signoff-level`` and the record check wrote the change's row in the same
+run.
+
+The stage
+~~~~~~~~~
+
+The patch now takes four spares and a clock gate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 30 22 22
+
+   * - gate
+     - kind
+     - spare
+     - distance from the pins' mean, um
+     - reach its kind keeps, um
+   * - ``discarded``
+     - line flop
+     - ``spare_tile22_line_flop_0`` behind ``spare_tile22_line_icg_0``
+     - 175.42
+     - 298.1, limit 300
+   * - ``status_n``
+     - inverter
+     - ``spare_tile16_inverter_0``
+     - 82.35
+     - 192.2, limit 200
+   * - ``status_read``
+     - nor2
+     - ``spare_tile74_nor2_0``
+     - 59.10
+     - 188.5, limit 200
+   * - ``status_bit``
+     - mux2
+     - ``spare_tile16_mux2_0``
+     - 149.74
+     - 185.9, limit 200
+
+Each was the nearest spare of its kind whose pins a via reaches, so the
+reach passed over no spare in this patch. ``spare_tile74_mux2_0`` at
+106.46 um was passed over because no via reaches its ``X``. From
+``reports/11_metal.rpt``:
+
+::
+
+    Reach kept by the kind of each used spare
+      spare_tile22_line_flop_0       line_flop  worst 298.1 um from _70039_ to spare_tile72_line_flop_0 over 34469 logic cells, 0 beyond 300 um
+      spare_tile16_inverter_0        inverter   worst 192.2 um from banks\[0\].bank.writer.data_stage\[5\]$_DFF_P_ to spare_tile15_inverter_0 over 37649 logic cells, 0 beyond 200 um
+      spare_tile74_nor2_0            nor2       worst 188.5 um from place17201 to spare_tile68_nor2_0 over 37649 logic cells, 0 beyond 200 um
+      spare_tile16_mux2_0            mux2       worst 185.9 um from _58992_ to spare_tile43_mux2_0 over 37649 logic cells, 0 beyond 200 um
+
+``make metal`` took 4 min 34 s:
+
+::
+
+    BASE IS THE RELEASE'S: build/flow/10_final.odb sha256 a5be51d493a1ffcbb18fe4f08ffaf4bdd3526786f82dd5d5f20f41beb95b8f24
+    BASE SCRIPTS ARE THE RELEASE'S: 60 files of eco/base_manifest.sha256
+    rerouted nets 12, touched 12, untouched 0, clock nets 0 (0 named by the patch), faults 0
+    metal: 212 s
+    PASS spacing: 471 shapes of 12 touched nets keep the spacing of 15 nets of non-default rules and 2335 clock nets (94333 shapes), 273 shapes reaching within 1.0 um of 49 touched pins measured outside that
+    PASS clock parasitics: 2350 clock nets compared, largest change 0.822 fF on spare_tile22_line_clock, tolerance 1.0 fF, faults 0
+
+The route needed one pass:
+
+::
+
+    metal route pass 1: 12 nets to route, 48269 held nets with 735774 shapes
+    metal route pass 1: 15 held nets of non-default rules and 2335 other clock nets, 94333 shapes grown by their extra spacing, 11 of them cut back around 49 pins of the touched nets
+    metal route pass 1: router markers 0, nets without wires 0, antenna violations 0 on 0 nets
+
+and the closest new wires to clock nets were:
+
+::
+
+    closest clock net on Metal2     0.755 um (needs 0.630 um), metal_discarded to clknet_3_1__leaf_line_write_root_0_net
+    closest clock net on Metal3     0.635 um (needs 0.630 um), metal_status_read to clock_pin_split_0_net
+    closest clock net on Metal4     0.755 um (needs 0.630 um), _06902_ to clknet_7_26__leaf_line_register_root_net
+
+The 12 touched nets are the first layout's five base nets, its new nets
+less ``metal_one``, and ``spare_tile16_tie_0_net``,
+``spare_tile22_tie_1_net`` and ``spare_tile74_tie_0_net``, which lost the
+pins that the patch wired. The goal file
+holds ``nets_rerouted`` at 12. The stage's timing reports, worst slack in ns
+through the nets that the patch reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 25 25
+
+   * - net
+     - report
+     - base
+     - change
+   * - ``_01741_``
+     - func slow setup and hold
+     - +5.639, +0.851
+     - +5.142, +1.199
+   * - ``_06902_``
+     - func slow setup and hold
+     - +2.748, +1.296
+     - +2.212, +1.558 at the spare flop's ``D``
+   * - ``_01741_``
+     - func fast hold
+     - +0.308
+     - +0.435
+   * - ``net16429``
+     - func fast hold
+     - +0.739
+     - +0.642 at the spare flop's ``RESET_B``
+
+::
+
+    metal timing: nothing needed on build/eco/discard_flag/flow/11_metal.odb but 4 clocked spare flop lines of the patch's flops
+
+The floorplan check on the changed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second command above took 47 s and printed ``FLOORPLAN CHECK PASSED``
+with:
+
+::
+
+    PASS  spare_reach            worst in um over 37649 logic cells (1285 in no domain): inverter 192.2, nand2 188.7, nor2 188.5, mux2 185.9, buffer 192.7, line_flop 298.1, readout_flop 288.4, apb_flop 271.0
+    PASS  spare_used             5 of 673 spares used as listed (build/eco/discard_flag/flow/11_metal_spares.tsv), off 2350 clock-tree nets and the chains
+
+The check's worst reach of each used kind equals the stage's figure above.
+
+The first layout's patch on the new stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To see the reach choose, the patch of the first layout, with its NAND2,
+ran through the new stage in a scratch change folder (``make
+build/eco/discard_old/flow/11_metal.odb CHANGE=discard_old
+CHANGE_DIR=...``, 3 min 46 s). It routed 13 touched nets clean. Its report
+listed:
+
+::
+
+    Spares passed over
+      spare_tile72_line_flop_0 at 136.82 um, leaves 115 of 34469 logic cells beyond 300 um of an unused line_flop, worst 356.3 um
+      spare_tile22_nand2_0 at 19.32 um, leaves 78 of 37649 logic cells beyond 200 um of an unused nand2, worst 223.8 um
+      spare_tile74_mux2_0 at 106.46 um, no via reaches spare_tile74_mux2_0/X
+
+The 115 cells and 356.3 um are the figures of the first layout's floorplan
+check, and the 223.8 um that of the scratch copy's. No near NAND2 kept the
+cover, so the stage took ``spare_tile62_nand2_0`` at 191.58 um, the one
+that left fewest cells beyond. The floorplan check on that block failed
+as the stage's report said:
+
+::
+
+    FAIL  spare_reach            1 faults, first 3 of 37649 logic cells lie beyond 200.0 um of an unused nand2, worst 201.4 um from _70335_ to spare_tile28_nand2_0
+
+So the stage's choice alone did not keep the cover for this change, and the
+flag taken from the discard net, which uses no NAND2, did.
+
+Sign-off
+~~~~~~~~
+
+``make signoff-eco`` took 63 min 30 s and ended with status 0. It made
+the GDS, the change's synthesis (88 s), the timing reports, the views,
+the sign-off run with ``--record`` and the own checks. The run's lines:
+
+::
+
+    BASE IS THE RELEASE'S: build/flow/10_final.odb sha256 a5be51d493a1ffcbb18fe4f08ffaf4bdd3526786f82dd5d5f20f41beb95b8f24
+    BASE SCRIPTS ARE THE RELEASE'S: 60 files of eco/base_manifest.sha256
+    metal timing: nothing needed on build/eco/discard_flag/flow/11_metal.odb but 4 clocked spare flop lines of the patch's flops
+    PASS  equiv        6 of 6 items passed, 153 s
+    PASS  frozen       11 of 11 items passed, 220 s
+    PASS  clocks       13 of 13 items passed, 274 s
+    PASS  routing      6 of 6 items passed, 399 s
+    PASS  lvs          10 of 10 items passed, 662 s
+    PASS  drc          3 of 3 items passed, 2211 s
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_drain_ns=81920 synth_cells=43250 die_area_um2=3.4545e+06 core_area_um2=3.3194e+06 cell_area_um2=9.4618e+05 wire_length_um=3.0554e+06 power_mw=58.128 period_ns=7.143 setup_slack_ns=0.33096 hold_slack_ns=0.060541 timed_endpoints=45826 exceptions=25 excepted_endpoints=3497 max_delays_ns=171.43
+    SIGNOFF PASS gridiron_zse_discard_flag: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The own checks on the changed block, in the order that they ran:
+
+::
+
+    FLOORPLAN CHECK PASSED
+    check_skew_schedule: every offset within 0.1 ns of plan and 1.2 ns of zero at slow
+    check_skew_schedule: every offset within 0.1 ns of plan, the lanes at least 0.240 ns, and 1.2 ns of zero at fast
+    PASS func slow 58 spare flops behind 58 spare clock gates, 1 gates enabled
+    PASS func slow clk_line  skew 0.583 ns over 7491 unscheduled pins, 1.957 to 2.540 ns (banks[2].bank.segment[3].scanner.step[2]$_DFFE_PN1P_/CLK to spare_tile22_line_flop_0/CLK), limit 0.6
+    PASS hold buffers take 0.80% of the standard-cell area, limit 8%
+    SCAN SHIFT PASS: build/eco/discard_flag/views/gridiron_zse.v, 7919 scan flops in 8 chains, 58 spare flops apart
+    XPROP PASS: netlist build/eco/discard_flag/views/gridiron_zse.v
+    PASS  tm2_spacing  60 TopMetal2 shapes, widest 4.80 um, 0 wider than 5 um, none closer than 5 um over more than 50 um
+    check_views: 0 failures
+    SIGNOFF TARGETS PASSED (eco/changes/discard_flag/gridiron_zse_eco.toml)
+    rerouted nets 12, touched 12, untouched 0, clock nets 0 (0 named by the patch), faults 0
+
+The spacing and clock-parasitics checks were up to date from ``make
+metal``. The last line lists the rerouted nets again from sign-off's frozen
+DEFs. The record check wrote the change's 14 figures into
+``runs/signoff.csv`` in place of the row of the first layout's partial run.
+The change is signed off.
+
+Two figures came closer to their limits:
+
+* The worst setup at slow went from +0.457 to +0.331 ns, on
+  ``banks[0].bank.merger.header_pending`` to
+  ``banks[0].bank.writer.space_drops[4]``, whose nets the patch did not
+  touch. The new route of ``_06902_``, which now reaches the flop at
+  ``spare_tile22``, runs beside two of them: in sign-off's slow extraction it couples 11.24 fF onto
+  ``net17631`` (``place17632/X``, 97.7 to 106.3 fF in all) and 4.90 fF onto
+  ``net14689``, and ``metal_discarded`` couples 5.12 fF onto ``_30191_``.
+  The stage holds new wires three times the minimum apart from clock nets
+  alone. The first layout cost 9 ps of setup.
+* The line domain's skew at slow went from 0.539 ns on the first layout to
+  0.583 ns against 0.6,
+  since the used flop's ``CLK`` at ``spare_tile22`` is the domain's latest
+  pin at 2.540 ns. It was a sink of the tree before, behind its disabled
+  gate, and the tree is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - first layout
+     - flag from the discard net
+   * - spares used, with clock gates
+     - 6
+     - 5
+   * - touched and rerouted nets
+     - 14
+     - 12
+   * - largest clock-net change
+     - 0.829 fF
+     - 0.822 fF
+   * - worst reach of a used kind, um
+     - mux2 225.9, line flop 356.3
+     - mux2 185.9, line flop 298.1
+   * - floorplan check
+     - fails on spare reach
+     - passes
+   * - worst setup at slow, ns
+     - +0.448
+     - +0.331
+   * - worst hold at fast, ns
+     - +0.061
+     - +0.061
+   * - clk_line skew at slow, ns
+     - 0.539
+     - 0.583
+   * - sign-off
+     - ``SIGNOFF FAIL``, on record alone
+     - ``SIGNOFF PASS``, record written
+   * - ``make signoff-eco``
+     - 64 min 19 s, status 2
+     - 63 min 30 s, status 0
+
 Not run
 -------
 
@@ -449,5 +758,9 @@ Not run
 * The stage's pin check reads each net's wire and special wires, but not
   the RECT patches of the DEF, so a patch over a spare's pin would still
   stop the route with a marker.
-* A run of the change that passes the floorplan check's spare reach, and a
-  full sign-off with the recorded figures.
+* A metal-only route that keeps new wires away from data nets of little
+  setup slack. The present layout lost 126 ps of setup on ``banks[0]``'s
+  ``space_drops`` paths by coupling alone.
+* The stage's choice on a change that uses two spares of one kind. The
+  stage counts the spares taken before each choice, but no patch has used
+  two of one kind yet.

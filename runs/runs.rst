@@ -474,7 +474,7 @@ deck's, where they ran. Area is the standard-cell area.
      - 0
      - 0 router, 0 deck
      - 946,184 with 11,213 of spares
-   * - metal_discard_flag, scratch change on release 2.0's base, not a release
+   * - metal_discard_flag, scratch change on release 2.0's base, not a release, first layout
      - 11_metal, sign-off of the change (fails on record alone) and own checks (floorplan fails on spare reach)
      - +0.448
      - 0
@@ -482,3 +482,11 @@ deck's, where they ran. Area is the standard-cell area.
      - -
      - 0 router, 0 deck
      - 946,180 with 11,213 of spares
+   * - metal_discard_flag, flag from the discard net, spares chosen by reach
+     - 11_metal, sign-off of the change with its record written (``SIGNOFF PASS``) and every own check passing
+     - +0.331
+     - 0
+     - +0.061 at fast
+     - -
+     - 0 router, 0 deck
+     - 946,184 with 11,213 of spares
