@@ -776,9 +776,13 @@ The patch maps flops and gates onto spares and moves pins.
   spacing from other nets' shapes is passed over and listed in
   ``reports/11_metal.rpt``. On release 2.0's base three line spare flops
   are such (``runs/metal_discard_flag.rst``).
-* The choice does not weigh the reach that a used spare leaves, so the
-  floorplan check can fail on the changed block, as it did on the scratch
-  change ``discard_flag``.
+* Among the candidates within their kind's reach of a gate's or flop's
+  cells, the stage takes the one that leaves the fewest logic cells beyond
+  reach of another unused spare of that kind, by the floorplan check's own
+  rules (``scripts/spare_reach.tcl``), and the nearest of equals. Where
+  every candidate leaves some cells beyond reach, the floorplan check fails
+  on the changed block. ``reports/11_metal.rpt`` gives the worst reach that
+  each used kind keeps.
 * Spare names are read with the settings' kinds and domains, so a kind
   whose name holds an underscore is read whole, and a spare that names no
   kind of the settings stops the stage. Every signal pin of a used spare
