@@ -313,15 +313,12 @@ metal-only change finds a usable spare of each kind near any logic cell.
   cluster's box and later moves. A point that serves logic keeps its
   cluster, at the nearest free spot clear of the macros and their halos, the
   20 um gaps between macro pairs included. Logic still beyond 180 um gets a
-  cluster at the free spot nearest it, and a cluster whose cells all lie
-  within 180 um of others is then dropped.
-* Each domain's flop groups stand on a checkerboard of their own, of
-  265 um pitch, 35 um inside the limit, planned in the same way over the
-  domain's cells. A flop group is a cluster of its own with its tie cell,
-  without gates.
-* The checkerboards are not tied to the core's corner. Each takes the
-  offset, on a grid of a quarter pitch, that needs the fewest clusters for a
-  sample of about 4,000 of its cells.
+  cluster at the free spot nearest it.
+* For each domain, flop groups go to clusters until every cell of the
+  domain lies within 265 um of one, 35 um inside the limit. The cell that
+  the fewest clusters reach is served first, by the cluster that reaches
+  most cells not yet served, and a group whose cells the others all reach
+  is dropped.
 * The repairs at global route add repeaters after the sites are planned,
   and a few stand beyond reach. At the end of that stage, after its timing
   and electrical repairs, every logic cell beyond 200 um of a spare gate
@@ -331,8 +328,8 @@ metal-only change finds a usable spare of each kind near any logic cell.
   stage legalizes the new cells, connects their supplies and routes their
   nets before it writes its database.
 
-Each gate cluster holds one sg13g2_inv_2, sg13g2_nand2_2, sg13g2_nor2_2,
-sg13g2_mux2_2 and sg13g2_buf_2, and each flop group one sg13g2_slgcp_1
+Each cluster holds one sg13g2_inv_2, sg13g2_nand2_2, sg13g2_nor2_2,
+sg13g2_mux2_2 and sg13g2_buf_2, and for each flop group one sg13g2_slgcp_1
 clock gate and one sg13g2_sdfrbpq_1 behind it. We use sg13g2_slgcp_1 as
 ``zse_clock_gate`` does, so that a used spare register is gated like every
 other one.

@@ -434,19 +434,7 @@ proc buffer_groups {groups level} {
       incr x $xi
       incr y $yi
     }
-    set x [expr {$x / [llength $group]}]
-    set y [expr {$y / [llength $group]}]
-    # At the load nearest the loads' centre, which can fall in a channel
-    # between macros where no logic stands and no spare cluster was planned
-    set nearest {}
-    foreach iterm $group {
-      lassign [centre [$iterm getInst]] xi yi
-      set gap [expr {abs($xi - $x) + abs($yi - $y)}]
-      if {![llength $nearest] || $gap < [lindex $nearest 0]} {
-        set nearest [list $gap $xi $yi]
-      }
-    }
-    $buffer setLocation [lindex $nearest 1] [lindex $nearest 2]
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $buffer setPlacementStatus PLACED
     set net [new_net $name]
     foreach iterm $group {
