@@ -14,9 +14,11 @@ The one command built every stage to ``10_final.odb`` and GDS, ran the whole
 sign-off and every own check, and ended in SIGNOFF PASS. ``signoff run
 --release`` then passed on the same build. The commits after 4997671 add
 records, documents, the base's hash and manifest for later metal-only
-changes, fixes to the metal-only stage in eco/ and the scratch change's
-record. None of them touches a file that
-the base's stages read (``eco/base_manifest.sha256`` lists those files).
+changes, fixes to the metal-only stage in eco/ and to the clock-tree check,
+the scratch change and its record, and a second spare planning that was
+built, did not sign off and was taken out again (Later builds). At the head
+of main no file that the base's stages read differs from 4997671's
+(``eco/base_manifest.sha256`` lists those files).
 
 ``sha256sum`` on the final database and GDS, run in the release checkout
 once its final stage had written them::
@@ -298,8 +300,10 @@ Targets of the release
 The spare area is the one target missed. The global-route fix-up added
 one gate cluster and one flop group (``spare fix-up: 10 cells in 1 gate
 clusters and 1 flop groups`` in ``08_grt_shift.log``), taking the area from
-the placed 11,009.8 um2 to 11,213.0 um2. We made no further attempt at the
-area in this release, since fewer clusters would break the reach targets.
+the placed 11,009.8 um2 to 11,213.0 um2. A second planning of fewer spares
+was built twice after the release and reached 10,189.7 um2 after global
+route, but neither build signed off (Later builds below), so the area stays
+at the first build's.
 
 Continuous integration
 ----------------------
@@ -343,26 +347,84 @@ Open items
 ----------
 
 * The spares take 11,213.0 um2, 16.4% more than release 1.2's 9,634.5 um2,
-  where the aim was about the same area. The 20 clusters added where the
-  checkerboard's clusters had to move off the macros and the two tie cells
-  of each cluster account for most of it
-  (runs/spare_cells.rst).
+  where the aim was about the same area. Three attempts are recorded in
+  runs/spare_cells.rst. The second planning came to 10,189.7 um2 but loaded
+  a readout register's clock net with five far spare clock gates, whose
+  slew of 0.173 ns at typical the post-route ECO cannot repair.
 * A used spare register is clocked one clock-gate delay after its leaf, so
   a change must time it as such. A flop group that the global-route fix-up
   adds stands in a cluster of its own, without spare gates.
 * Setup at slow is +0.457 ns, 98 ps under release 1.4's (see above).
 * Two surviving mutants (runs/mutants.rst).
-* The metal-only stage takes the nearest free spare and ignores the reach
-  that it leaves: after the scratch change the floorplan check fails on
-  spare reach (runs/metal_discard_flag.rst).
-* The clock-tree check takes the spare clock gates' ``CLK`` pins from
-  ``all_registers -clock_pins``, which returns none of them, so its line
-  on their arrival and its test that one clock reaches each never run. The
-  spare flops are still held behind disabled spare gates by the check's
-  walk of the spare clock nets (``58 spare flops behind 58 spare clock
-  gates, 0 gates enabled``).
 * Four spare readout clock gates hang on one clock net about 600 um from
-  its driver (see above).
+  its driver (see above), and the latest ``clk_line`` pins at slow are
+  spare clock gates (``spare clock gates 2.074 to 2.496 ns over 39 pins``
+  below).
+* The scratch change on this base signs off, but its new wires cost setup:
+  the worst func setup at slow fell from +0.457 to +0.331 ns by coupling onto
+  untouched nets, which the metal-only stage does not keep new wires away
+  from (runs/metal_discard_flag.rst).
 * signoff/pending holds one row, the spare area, added after the release
   run. It names an own target, which sign-off does not judge. No locked
   limit misstates the requirements.
+
+Closed after the release
+------------------------
+
+These changes came after the release build and touch no file that its
+stages read. ``sha256sum --check eco/base_manifest.sha256`` passes at the
+head of main.
+
+* The clock-tree check took the spare clock gates' ``CLK`` pins from
+  ``all_registers -clock_pins``, which returns none of them, so its test that
+  one clock reaches each gate and its line on their arrival never ran. It
+  now takes the pins by name and fails when their count differs from the
+  spare clock gates in the database (commit 5696007).
+* The metal-only stage weighs the reach that a used spare leaves, and the
+  scratch change ``discard_flag`` signs off on release 2.0's base
+  (runs/metal_discard_flag.rst).
+
+The clock-tree check at 5696007, ``make check-clock-tree
+CLOCK_CHECK_DB=<release>/build/flow/10_final.odb
+CLOCK_CHECK_SPEF_DIR=<release>/build/signoff/gridiron_zse_spef``, on this
+build passed in both modes at both corners and printed::
+
+  INFO func slow clk_ro    spare clock gates 2.045 to 2.351 ns over 16 pins
+  INFO func slow clk_line  spare clock gates 2.074 to 2.496 ns over 39 pins
+  INFO func slow pclk      spare clock gates 0.711 to 0.744 ns over 3 pins
+  INFO shift slow scan_clk  spare clock gates 2.131 to 2.552 ns over 58 pins
+
+With ``set_case_analysis 0 [get_pins spare_tile72_line_icg_0/CLK]`` added to
+a copy of constraints/func.sdc and given as ``CHECK_SDC``, the same command
+failed::
+
+  FAIL func slow spare_tile72_line_icg_0/CLK: a spare clock gate reached by 0 clocks
+  check_clock_tree: 1 failures in func at slow
+
+and the check of commit 498622a, on the same input, printed
+``check_clock_tree: clean in func at slow``.
+
+Later builds
+------------
+
+Three clean builds tried a second spare planning after the release, each
+under ``env -i`` with ``make signoff SIGNOFF_FLAGS=--record``. None is a
+release, and the base's files at the head are again the release's
+(runs/spare_cells.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - result
+   * - aa0b0ca
+     - stopped in placement by hand, to take the clock-tree check's fix
+   * - 5696007
+     - stopped in the clock-tree stage by hand, since ``make
+       check-floorplan`` on a copy of its stitched block failed spare reach
+       (a scan-enable buffer 263.0 um from the nearest spare inverter)
+   * - 2c3b08a
+     - placement 292 s, 636 spare cells of 10,189.7 um2 after global route,
+       stopped by the post-route ECO after 2,983 s on ``clock-pin slew
+       0.173 ns at banks[0].bank.read_select_data$_DFFE_PP_/CLK`` at typical
+

@@ -1,8 +1,10 @@
 Spare cells
 ===========
 
-The first part of this record is release 2.0's spread of gated spares. The
-rest records the ten clusters of releases 1.1 to 1.4 that it replaces.
+The first part of this record is release 2.0's spread of gated spares, the
+second a later planning of fewer spares that did not reach sign-off. The
+rest records the ten clusters of releases 1.1 to 1.4 that release 2.0
+replaces.
 
 Release 2.0: spread and gated spares
 ------------------------------------
@@ -481,6 +483,152 @@ In the first tree build the spare clock gates of ``clk_ro`` joined the
 readout base tree, where the tree builder gave them a branch of their own,
 and the base's tuning took their arrival for a register's. The tuning now
 leaves them out.
+
+Release 2.0: a second planning, not released
+--------------------------------------------
+
+The first build of release 2.0 planned 663 spare cells of 11,038.8 um2 at
+placement (``05_place.log`` of the build of 4997671) and ended with 673
+cells of 11,213.0 um2, 16.4% over release 1.2's 9,634.5 um2. Most of the
+area was flop groups: every group stood in a gate cluster, and the cover of
+each domain, chosen from the 77 gate sites alone, took 39 groups for the
+line domain, 15 for readout and 3 for APB. The gate sites stood on a
+checkerboard fixed at the core's corner, and 19 of them were added for
+logic that the moved checkerboard points left out of reach.
+
+We planned the spares a second way on the same RTL, in three steps (commit
+aa0b0ca), and built it twice. Neither build reached sign-off, so release 2.0
+keeps the first build's spares, and the base's files at the head of main
+are again those of commit 4997671 (commit 94276a1).
+
+* Each domain's flop groups stand on a checkerboard of their own, of
+  265 um pitch, in clusters without gates, each with one tie cell.
+* Each checkerboard takes the offset, on a grid of a quarter pitch, that
+  needs the fewest clusters for a sample of about 4,000 of its cells. A
+  trial moves a point off a macro or the notch by the shortest step that
+  clears it, which is quicker than the free-spot search that places the
+  chosen plan.
+* A cluster whose cells all lie within the planned reach of other clusters
+  is dropped, latest first.
+
+Trials
+~~~~~~
+
+``scripts/spare_trial.tcl`` takes a placed database, removes its spares and
+plans them again with ``flow/spares.tcl`` as the checkout holds it. We ran
+it on the first build's placed database with the planning of commit
+aa0b0ca, and with that planning's offset grid and sample changed as each
+row below gives::
+
+  TRIAL_DB=.../build/flow/05_place.odb openroad -no_init -no_splash -exit scripts/spare_trial.tcl
+
+The planned logic there is the legalized logic, not the globally placed
+logic that the placement stage plans over, so a trial's figures differ a
+little from a build's. Variants of the offset search on that database,
+each with the same checkerboards and drops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset grid, sample
+     - spare cells
+     - um2
+     - planning time
+   * - sixth of a pitch, every eighth cell, full free-spot search in trials
+     - 617
+     - 9,710.7
+     - 657 s
+   * - sixth of a pitch, every eighth cell
+     - 617
+     - 9,710.7
+     - 226 s
+   * - quarter pitch, every 32nd cell
+     - 626
+     - 10,015.5
+     - 42 s
+   * - sixth of a pitch, about 2,000 cells
+     - 625
+     - 9,652.6
+     - 161 s
+   * - quarter pitch, about 4,000 cells (chosen)
+     - 606
+     - 9,667.1
+     - 144 s
+
+Two of the rows ran side by side with other jobs, so the times compare only
+roughly. The chosen variant prints::
+
+  spare sites: 66 on the checkerboard of 180 um at offset (135.0, 135.0) um, 11 added for logic out of reach, 3 dropped
+  spare flop groups of domain line: 33 over 33575 cells, on the checkerboard of 265 um at offset (463.0, 66.0) um, 4 added, 1 dropped
+  spare flop groups of domain readout: 12 over 1422 cells, on the checkerboard of 265 um at offset (66.0, 66.0) um, 0 added, 4 dropped
+  spare flop groups of domain apb: 3 over 430 cells, on the checkerboard of 265 um at offset (0.0, 0.0) um, 1 added, 2 dropped
+  spare trial: 606 cells, 9667.1 um2, planned in 144 s
+
+The search adds about two minutes to the placement stage, which took 292 s
+in the clean build of 2c3b08a against 180 s in release 2.0's first build.
+
+The stitched block
+~~~~~~~~~~~~~~~~~~
+
+The clean build of commit 5696007, which carries the second planning and a
+fix of the clock-tree check, planned 612 cells of 9,870.3 um2. We stopped it
+in the clock-tree stage, since ``make check-floorplan`` on a copy of its
+stitched block failed::
+
+  FAIL  spare_reach            5 faults, first 1 of 36902 logic cells lie beyond 200.0 um of an unused inverter, worst 263.0 um from scan_en_1_990_buffer to spare_tile7_inverter_0
+
+The scan stage put each scan-enable buffer at the centre of its eight
+loads, and this one, whose loads lay far apart, fell at (666.7, 124.7) um,
+in the channel below the lowest macro row, where no logic stood when the
+spares were planned. The old plan reached it by chance. We tried two
+fixes, each through ``make flow-place``:
+
+* Gate clusters planned over a 20 um grid of the free core as well as the
+  logic (5,001 points): the check passed, but with 75 gate clusters and
+  675 cells of 10,523.5 um2, 9.2% over release 1.2's.
+* Each scan-enable buffer at the load nearest its loads' centre, so that it
+  stands beside logic that the plan covers (commit 2c3b08a): the check
+  passed with 612 cells of 9,870.3 um2, worst reach 190.4 um to a spare
+  buffer and 270.7 um to a spare line flop. We kept this one.
+
+The post-route ECO
+~~~~~~~~~~~~~~~~~~
+
+The clean build of 2c3b08a, under ``env -i`` with ``make signoff
+SIGNOFF_FLAGS=--record``, planned the same 612 cells. The global-route
+fix-up added 3 gate clusters and 1 flop group (``spare fix-up: 24 cells in 3
+gate clusters and 1 flop groups``, ``spare cells: 636, 10189.7 um2`` in
+``08_grt_shift.log``), 5.8% over release 1.2's area. The post-route ECO then
+stopped the build after 2,983 s::
+
+  eco: needs that no step of the stage repairs
+  needed: func typical clock-pin slew 0.173 ns at banks[0].bank.read_select_data$_DFFE_PP_/CLK, 1 pins over 0.150 ns
+  needed: shift typical clock-pin slew 0.173 ns at banks[0].bank.read_select_data$_DFFE_PP_/CLK, 1 pins over 0.150 ns
+
+The register's clock net in ``09_route.odb`` is ``clock_pin_split_0_net``,
+driven by an sg13g2_buf_8 at (611.0, 657.7) um, and it also carries the
+``CLK`` of five spare readout clock gates: ``spare_tile103`` at (20.6,
+275.9) um, ``spare_tile104``, ``spare_tile107``, ``spare_tile111`` and
+``spare_tile119``. The tree stage hangs each spare clock gate on the nearest
+leaf net of its domain with fewer than eight loads. The readout domain has
+few leaves and they lie near the banks' read logic, while its 1,422 logic
+cells spread over the core, so standalone readout flop groups placed for
+reach stand up to 653 um from their leaf (``07_cts.log``: ``spare clock
+gate of domain readout on clknet_leaf_4_readout_register_root_net, 652.8
+um from its nearest cell``, against at most 512.1 um in the first build).
+The first build already had four such gates on this net and a clock slew of
+118 ps.
+
+Three attempts at the area have now been made: the first build's plan, the
+second planning with the scan-enable buffers at the centre of their loads,
+and the same with the buffers at their nearest load. The best area that
+signed off is the first build's 11,213.0 um2. What limits a smaller area is
+the readout domain: fewer readout flop groups stand farther from the
+readout tree's leaves, and their clock gates load the leaves with long
+wires. A next all-layer release can take the second planning if the tree
+stage gives the far spare clock gates a leaf of their own or a buffer at
+the leaf, so that no register shares a net with a long spread of them.
+
 
 The rest of this record is the earlier design.
 
