@@ -823,8 +823,11 @@ A chip team makes a change in this way.
 On release 2.0 no spare is used, so every spare in the cluster table is
 free for a change. Every logic cell has a spare of each gate kind within
 192.7 um and a flop group of its domain within 288.4 um (Spare cells). The
-stage takes the spare nearest the mean place of a gate's cells, so a gate
-whose cells lie close together stands within about 200 um of them.
+stage takes a spare within its kind's reach of the mean place of a gate's
+cells, so a gate whose cells lie close together stands within about 200 um
+of them. The line flop groups leave little over: the scratch change
+``discard_flag``, which takes one of them, leaves the worst line flop reach
+at 298.1 um against 300 (runs/metal_discard_flag.rst).
 
 Open items at the pins
 ======================
