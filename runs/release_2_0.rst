@@ -338,10 +338,16 @@ Continuous integration
      - one after another, ``make ci`` called from ``.ci/run``
      - idle
      - 597 s, synthesis 100 s, placement 163 s
+   * - a2668ee
+     - as at 0aa5cd1, with ``make -j3 flow-place early`` so that the timing
+       report, the floorplan check and the early run go side by side
+     - idle
+     - 402 s, synthesis 104 s, placement 161 s, early run 95 s
 
 CI stays over the six minutes aimed at. Synthesis, placement, stitching and
 the early run on the stitched database take most of it, and their stages
-are the base's, which stay as release 2.0 built them.
+are the base's, which stay as release 2.0 built them. The second spare
+planning would have added about two minutes to placement (runs/spare_cells.rst).
 
 Open items
 ----------
