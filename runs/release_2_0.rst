@@ -353,10 +353,11 @@ Open items
 ----------
 
 * The spares take 11,213.0 um2, 16.4% more than release 1.2's 9,634.5 um2,
-  where the aim was about the same area. Three attempts are recorded in
-  runs/spare_cells.rst. The second planning came to 10,189.7 um2 but loaded
-  a readout register's clock net with five far spare clock gates, whose
-  slew of 0.173 ns at typical the post-route ECO cannot repair.
+  where the aim was about the same area. Four attempts are recorded in
+  runs/spare_cells.rst. The second planning came to 10,189.7 um2, but its
+  far spare readout clock gates slowed a readout register's clock to
+  0.173 ns at typical, and with one gate a leaf to 0.182 ns, which the
+  post-route ECO cannot repair.
 * A used spare register is clocked one clock-gate delay after its leaf, so
   a change must time it as such. A flop group that the global-route fix-up
   adds stands in a cluster of its own, without spare gates.
@@ -413,10 +414,11 @@ and the check of commit 498622a, on the same input, printed
 Later builds
 ------------
 
-Three clean builds tried a second spare planning after the release, each
-under ``env -i`` with ``make signoff SIGNOFF_FLAGS=--record``. None is a
-release, and the base's files at the head are again the release's
-(runs/spare_cells.rst).
+Four builds tried a second spare planning after the release, each under
+``env -i`` with ``make signoff SIGNOFF_FLAGS=--record``, the first three
+from clean checkouts and the fourth from the stitched stages of the third.
+None is a release, and the base's files at the head are again the
+release's (runs/spare_cells.rst).
 
 .. list-table::
    :header-rows: 1
@@ -433,4 +435,8 @@ release, and the base's files at the head are again the release's
      - placement 292 s, 636 spare cells of 10,189.7 um2 after global route,
        stopped by the post-route ECO after 2,983 s on ``clock-pin slew
        0.173 ns at banks[0].bank.read_select_data$_DFFE_PP_/CLK`` at typical
+   * - a7e9898, one spare clock gate a leaf
+     - the same 636 spare cells, stopped by the post-route ECO after 2,822 s
+       on ``clock-pin slew 0.182 ns at
+       banks[3].bank.read_select_data$_DFFE_PP_/CLK`` at typical
 

@@ -482,6 +482,14 @@ deck's, where they ran. Area is the standard-cell area.
      - 0
      - 0 router
      - 10,190 of spares
+   * - spare_cells, second planning with one spare clock gate a leaf (a7e9898), stages to stitching from 2c3b08a
+     - 09_eco stopped before repair, clock-pin slew 0.182 ns at typical against 0.150
+     - +0.778
+     - 0
+     - +0.075, +0.032 at fast before repair
+     - 0
+     - 0 router
+     - 10,190 of spares
    * - metal_discard_flag, scratch change on release 2.0's base, not a release, first layout
      - 11_metal, sign-off of the change (fails on record alone) and own checks (floorplan fails on spare reach)
      - +0.448

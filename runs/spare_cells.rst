@@ -619,15 +619,34 @@ um from its nearest cell``, against at most 512.1 um in the first build).
 The first build already had four such gates on this net and a clock slew of
 118 ps.
 
-Three attempts at the area have now been made: the first build's plan, the
+The tree stage measured a leaf net's distance from any of its cells, the
+spare clock gates already on it included, so far gates chained onto one
+net. A fourth build (commit a7e9898) took the stages to stitching from the
+build of 2c3b08a, whose inputs they match, and hung each spare clock gate
+on a leaf net that clocks no other, measured from the net's driver and
+registers alone. The chaining went, but the far gates then joined leaves
+of their own from farther away (``spare clock gate of domain readout on
+clknet_leaf_8_readout_register_root_net, 976.4 um from its nearest cell``),
+and the post-route ECO stopped again after 2,822 s::
+
+  needed: func typical clock-pin slew 0.182 ns at banks[3].bank.read_select_data$_DFFE_PP_/CLK, 1 pins over 0.150 ns
+
+That register's net ``clknet_3_7__leaf_readout_register_root_net`` is
+driven by an sg13g2_buf_8 at (1060.3, 279.7) um and clocks one spare gate,
+``spare_tile110_readout_icg_0`` at (1415.0, 650.2) um, 725 um away. One far
+gate on a register's leaf is enough to break the clock-pin slew.
+
+Four attempts at the area have now been made: the first build's plan, the
 second planning with the scan-enable buffers at the centre of their loads,
-and the same with the buffers at their nearest load. The best area that
-signed off is the first build's 11,213.0 um2. What limits a smaller area is
-the readout domain: fewer readout flop groups stand farther from the
-readout tree's leaves, and their clock gates load the leaves with long
-wires. A next all-layer release can take the second planning if the tree
-stage gives the far spare clock gates a leaf of their own or a buffer at
-the leaf, so that no register shares a net with a long spread of them.
+the same with the buffers at their nearest load, and the same with one
+spare gate a leaf. The best area that signed off is the first build's
+11,213.0 um2. What limits a smaller area is the readout domain: its 1,422
+logic cells spread over the core while its clock leaves lie by the banks'
+read logic, so fewer readout flop groups stand farther from the leaves,
+and a gate's wire slows the leaf's register. A next all-layer release can
+take the second planning if each far spare clock gate gets a clock buffer
+of its own at the leaf, or if the readout flop groups are planned within a
+few hundred um of a readout register.
 
 
 The rest of this record is the earlier design.

@@ -36,7 +36,7 @@ Release 2.0 is the block's first all-layer revision. It carries revision 1 in th
 - Earlier releases stay buildable from their own commits. `make signoff` at commit ef809a2 rebuilds release 1.2's base byte for byte and release 1.4's metal-only revision on it. Release 1.3 is the flow of commit 6d5c09f.
 - A metal-only change on release 2.0 is a folder under eco/changes. The scratch change `discard_flag` holds a sticky discard flag in one spare flop behind its re-tied clock gate. It is a trial on release 2.0's base, not a release (runs/metal_discard_flag.rst). `make signoff-eco CHANGE=discard_flag SIGNOFF_FLAGS=--record` ended in SIGNOFF PASS gridiron_zse_discard_flag (29 passed) and SIGNOFF TARGETS PASSED, with 12 nets rerouted, all touched, no clock net among them and no new clock sink. The stage takes among near spares one that keeps every logic cell within reach of another of its kind.
 - Closed: specification, reference model, RTL with revision 1, testbench, constraints by mode with `scan_en` and capture timed in shift, the flow from RTL to GDS with a fixed outline, port buffers, scan chains, gated and spread spare cells, the scheduled clock trees balanced in shift, the lane data delay, wire estimates fitted to the extraction, hold repair with a margin at both corners in both modes, the post-route ECO stage, the metal-only stage with every untouched wire and the trunks' spacing held, the hand-off views with a standalone SDC, a chain table and a chip-level check of the lanes, and the project's own checks. The findings of the release 1.4 review are R41 to R46 in doc/design_review.rst.
-- Open: the spares take 11,213.0 um2, 16.4% more than release 1.2's, where the aim was about the same area. A second planning, with flop groups on checkerboards of their own, came to 10,189.7 um2 in a clean build of 2c3b08a but stopped in the post-route ECO on a clock-pin slew of 0.173 ns at typical: five far spare readout clock gates shared a register's clock net. The base's files were returned to the release's (runs/spare_cells.rst). `signoff/pending` lists the area as its one row, an own target that sign-off does not judge.
+- Open: the spares take 11,213.0 um2, 16.4% more than release 1.2's, where the aim was about the same area. A second planning, with flop groups on checkerboards of their own, came to 10,189.7 um2 in a clean build of 2c3b08a but stopped in the post-route ECO on a clock-pin slew of 0.173 ns at typical, since far spare readout clock gates shared a register's clock net. With one spare gate a leaf it stopped on 0.182 ns. The base's files were returned to the release's (runs/spare_cells.rst). `signoff/pending` lists the area as its one row, an own target that sign-off does not judge.
 - Open: a used spare register is clocked one clock-gate delay after its leaf, and a flop group that the global-route fix-up adds stands in a cluster of its own without spare gates (doc/integration.rst, Spare cells).
 - Open: setup at slow is +0.457 ns, against release 1.4's +0.555 ns. The worst path launches 0.42 ns later than it captures and runs through an sg13g2_buf_1 that drives 230 fF (runs/release_2_0.rst).
 - Open: four spare readout clock gates load one clock net about 600 um from its driver, and the latest `clk_line` pins at slow are spare clock gates (runs/release_2_0.rst). The clock-tree check now reads the spare clock gates' arrivals, which it missed at the release build (commit 5696007).
