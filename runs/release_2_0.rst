@@ -343,6 +343,10 @@ Continuous integration
        report, the floorplan check and the early run go side by side
      - idle
      - 402 s, synthesis 104 s, placement 161 s, early run 95 s
+   * - fe079a8
+     - the same
+     - idle
+     - 397 s
 
 CI stays over the six minutes aimed at. Synthesis, placement, stitching and
 the early run on the stitched database take most of it, and their stages
