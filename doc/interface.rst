@@ -303,8 +303,9 @@ counts neither drops nor stray beats, writes no rows and still writes its bank
 header (with a halfword count of 0 and all per-frame counts 0).
 
 The enable of a frame covers the beat cycles from t_0 + L of its row 0 until
-t_0 + L of the next frame's row 0. A stray beat within two cycles of such a
-boundary may be counted under either frame's enable.
+t_0 + L of the next frame's row 0. Until the first frame after ``rst_line_n``
+reaches t_0 + L, every bank counts stray beats. A stray beat within two cycles
+of such a boundary may be counted under either frame's enable.
 
 Hit encoding
 ============
@@ -533,8 +534,8 @@ address is a line access, passed to the line domain as a request level with
 holding registers for address, direction and write data, and answered with an
 acknowledge level and a holding register for the read data.
 
-* A line access ends with ``apb_pslverr`` when no acknowledge has come within
-  64 ``pclk`` cycles of its first access cycle.
+* A line access that has seen no acknowledge by its 64th access cycle ends
+  with ``apb_pslverr`` in its 65th.
 * Every access ends within 68 ``pclk`` cycles of its first access cycle,
   whatever happens to the other clocks, as long as ``pclk`` runs and
   ``presetn`` is high.
@@ -634,8 +635,15 @@ Register map
 * Writes to ``ID`` and ``STATUS`` are ignored without an error.
 * A write to ``LATENCY`` whose whole 32-bit value is outside 2 to 48 ends
   with ``apb_pslverr`` and has no effect. This is the only register error.
-* ``STATUS`` bit 1 is set from a hand-over until the frame's release. Bit 2 is
-  the memory (0 or 1) that the line side writes.
+* ``STATUS`` bit 0 is set from the cycle before a frame's first
+  ``row_latch`` until cycle t_s + 22 of its last row.
+* Bit 1 is set from a hand-over to the readout until the line side sees the
+  readout's acknowledge fall. A discarded frame does not set it, and after
+  ``rst_line_n`` it stays set until a drain that began before the reset ends.
+* Bit 2 is the memory (0 or 1) that the line side writes and changes at each
+  hand-over to the readout. After ``rst_line_n`` it reads 0 until cycle
+  t_0 + L - 1 of the first frame, when it changes to 1 if the readout is
+  draining memory 0.
 * All registers (mask, settings and counters) sit in the line domain and are
   reset by ``rst_line_n`` alone.
 
@@ -684,6 +692,30 @@ Counters
   visible at the APB port, so a counter read after a clear may already show
   an event that came close to the clear.
 * A read returns the value in the line cycle in which the request is served.
+* A counter shows its event from the ``clk_line`` cycle in the table below.
+  Row cycles count as in the Gridiron-ZSE plan, Latency, where beat 3 of the
+  row is in the pin register in cycle 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - event
+     - counted from
+   * - stray beat on the pins in cycle c
+     - cycle c + 3
+   * - beat drop of a row
+     - cycle 3 of the row
+   * - scanner overflow and row overflow of a row
+     - cycle 11 of the row
+   * - space drop of a row
+     - cycle 12 of the row
+   * - frame start
+     - the frame's first ``row_latch``
+   * - hand-over or discard
+     - cycle 29 of the frame's last row
+   * - release
+     - four or five cycles after the readout's acknowledge falls
 
 When settings apply
 -------------------
@@ -700,8 +732,11 @@ When settings apply
    * - ``CONTROL`` bank enables and readout enable
      - taken at each frame start, for that frame
    * - ``LATENCY``
-     - taken only while the sequencer is idle with no row outstanding. A read
-       returns the value last written.
+     - taken while the sequencer is idle and the last frame has been handed
+       over or discarded, so a ``frame_sync`` in cycle t_s + L + 31 of the
+       last frame's last row or later starts a frame with the new L. A frame
+       started earlier keeps the old L. A read returns the value last
+       written.
    * - ``MASK``
      - between two rows, before the write's ``apb_pready``
    * - counter clear
@@ -932,9 +967,10 @@ Where requests meet
      - A frame that starts while the write is in flight takes the old or the
        new value. The order is free.
    * - ``LATENCY`` write while frames run
-     - The stored value changes at once and the applied L follows when the
-       sequencer is idle with no row outstanding. Rows already latched keep
-       the old L.
+     - The stored value changes at once and the applied L follows as "When
+       settings apply" gives. Rows already latched keep the old L. A frame
+       that starts while the write is in flight takes the old or the new L.
+       The order is free.
    * - ``frame_sync`` in the cycle of a hand-over
      - The sync acts on the slot in whose window it falls, and the hand-over
        of the previous frame is not moved. The new frame's own hand-over comes
@@ -954,7 +990,7 @@ Where requests meet
      - Ends at once with ``apb_pslverr`` and no effect once the ``pclk`` side
        sees the reset. A request already pending is withdrawn.
    * - line access with ``clk_line`` stopped
-     - Ends with ``apb_pslverr`` after 64 ``pclk`` cycles. ``ID`` still
+     - Ends with ``apb_pslverr`` in its 65th access cycle. ``ID`` still
        answers.
    * - any access with ``clk_ro`` stopped
      - Not affected, since the readout has no registers on the APB port.

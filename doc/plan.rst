@@ -177,12 +177,15 @@ as the multiplexer had read it, lane k would start 8k cycles after lane 0 and
 the frame would take 8,192 + 24 = 8,216 cycles, 82.16 us, over the limit
 (design review R14).
 
-A frame lasts 512 x 24 x 7.143 ns = 87.77 us. A drain starts about 70
-``clk_ro`` cycles after the hand-over (request synchronizer, four reads and
-the wait for a group boundary), and the release reaches the line side three
-``clk_line`` cycles after the acknowledge falls. The readout is therefore free
-about 82.7 us after a hand-over, about 5 us before the next full frame is
-handed over.
+A frame lasts 512 x 24 x 7.143 ns = 87.77 us. The frame's first bit leaves
+on the 38th to 69th ``clk_ro`` edge after the ``clk_line`` edge that raises
+the hand-over request, or one edge later when the request synchronizer
+resolves late. The edges go to the request synchronizer, two cycles to arm,
+up to 31 cycles to a group boundary, one group of reads, the lane load and
+the pin register. The line side sees the acknowledge fall two or three
+``clk_line`` cycles after it falls. The readout is therefore free about
+82.7 us after a hand-over, about 5 us before the next full frame is handed
+over.
 
 Floorplan
 =========

@@ -105,7 +105,7 @@ load_ff = 30
 # REGISTERS CLOCKED APART
 [[timing.offset]]
 name = ["lanes[*].serializer.lane_d*"]
-reason = "the skew schedule clocks the four lane_d output registers 1.12 ns late at slow and 0.515 ns at fast against the forwarded clock, so that lane_d holds 0.5 ns after lane_clk at its pin as a chip-level timer sees it"
+reason = "the skew schedule clocks the four lane_d output registers 0.70 ns late at slow and 0.30 ns at fast against the forwarded clock, so that lane_d holds 0.5 ns after lane_clk at its pin as a chip-level timer sees it"
 
 # SCAN
 [[inserted]]
