@@ -347,10 +347,16 @@ Continuous integration
      - the same
      - idle
      - 397 s
+   * - 34b7552
+     - the same, on a later host of the same kind
+     - idle
+     - 307 s, synthesis 75 s, placement 115 s, early run 84 s
 
-CI stays over the six minutes aimed at. Synthesis, placement, stitching and
-the early run on the stitched database take most of it, and their stages
-are the base's, which stay as release 2.0 built them. The second spare
+At 34b7552 CI came under the six minutes aimed at, with the same stages and
+scripts as at fe079a8, so the 90 s gained is the host's. On the hosts before
+it CI stayed over six minutes. Synthesis, placement, stitching and the early
+run on the stitched database take most of it, and their stages are the
+base's, which stay as release 2.0 built them. The second spare
 planning would have added about two minutes to placement (runs/spare_cells.rst).
 
 Open items
