@@ -106,6 +106,7 @@ early: $(FLOW_DIR)/06_stitch.odb
 # CONTINUOUS INTEGRATION
 ci:
 	cd model && python3 -m unittest -q
+	$(MAKE) test-antenna-gds
 	$(MAKE) ci-signoff
 	$(MAKE) flow-place early
 

@@ -835,7 +835,12 @@ if {$step eq "shift"} {
 
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   mend_hold $::env(ECO_HOLD_TARGET)
+  # A repair can come between a macro pin and its diode
+  source flow/macro_diodes.tcl
+  set added [add_macro_diodes $block]
+  global_connect
   legalize $cells_before
+  report_macro_diodes $block $added
   summary $handle "\nAfter shift-mode hold repair, repaired nets estimated"
   close $handle
   unroute_touched $cells_before $nets_before

@@ -38,6 +38,16 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# DIODES AT THE MACROS
+# Placed before the first global route, so that the repairs see their load
+source flow/macro_diodes.tcl
+if {$mode eq "func"} {
+  set added [add_macro_diodes [ord::get_db_block]]
+  global_connect
+  detailed_placement
+  report_macro_diodes [ord::get_db_block] $added
+}
+
 # GLOBAL ROUTE FOR PARASITICS
 global_route -congestion_iterations 100 -allow_congestion
 estimate_parasitics -global_routing
@@ -257,6 +267,15 @@ if {[llength $clock_faults]} {
   error "spare clock gates after the fix-up: [join $clock_faults {; }]"
 }
 write_spare_report $reports/08_grt_spares.txt
+
+# DIODES AT THE MACROS AFTER THE REPAIRS
+# A repeater or hold buffer can come between a macro pin and its diode
+global_route -start_incremental
+set added [add_macro_diodes $block]
+global_connect
+detailed_placement
+end_incremental $reports/08_grt_diode_congestion.rpt
+report_macro_diodes $block $added
 
 # ANTENNAS ON THE REPAIRED AND SPARE NETS
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 10

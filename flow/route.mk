@@ -2,6 +2,10 @@
 # Usable share taken off each layer: Metal2 is kept freest for pin access
 GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 ANTENNA_DIODE = sg13g2_antennanp
+# Largest distance from a macro pin, or from a gate that a macro drives, to
+# its own diode, in um. Where the macros' pins crowd with their tie cells,
+# legalizing on the clock-tree stage's output took diodes up to 31 um away.
+MACRO_DIODE_REACH = 40
 SHIFT_SDC = constraints/shift.sdc
 # Margins of the repair on global routes, in percent of the limits and in ns
 GRT_SLEW_MARGIN = 40
@@ -20,7 +24,7 @@ CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 MACRO_GDS = $(SRAM_DIR)/gds/$(MACRO).gds
 PICTURE_WIDTH = 800
 
-export GRT_LAYER_ADJUSTMENTS GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_SETUP_MARGIN GRT_HOLD_MARGIN SHIFT_SDC ANTENNA_DIODE ROUTE_THREADS ROUTE_ANTENNA_ROUNDS FILL_CELLS
+export GRT_LAYER_ADJUSTMENTS GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_SETUP_MARGIN GRT_HOLD_MARGIN SHIFT_SDC ANTENNA_DIODE MACRO_DIODE_REACH ROUTE_THREADS ROUTE_ANTENNA_ROUNDS FILL_CELLS
 
 .PHONY: grt route final gds check-floorplan-grt
 
@@ -32,7 +36,7 @@ gds: $(FLOW_DIR)/final.gds
 # GLOBAL ROUTE AND ANTENNAS
 # One session a mode, then the timing on global routes in each mode at each corner
 $(FLOW_DIR)/08_grt.stamp: FORCE | $(FLOW_DIR)/07_cts.odb
-	$(call stamp,flow/grt.tcl flow/rc.tcl flow/report_timing.tcl flow/group_slack.tcl flow/spare_sites.tcl flow/spare_leaves.tcl flow/clock_domains.tcl scripts/spare_clocks.tcl $(FLOW_DIR)/07_cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(KIT) $(FAST_LIBS),$(GRT_LAYER_ADJUSTMENTS) $(GRT_SLEW_MARGIN) $(GRT_CAP_MARGIN) $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(ANTENNA_DIODE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(REPORT_PATHS) $(DONT_USE) $(SPARE_GATE_REACH) $(SPARE_FLOP_REACH) $(SPARE_GATE_MARGIN) $(SPARE_FLOP_MARGIN) $(SPARE_GATES) $(SPARE_DOMAINS) $(SPARE_CLOCK_GATE) $(SPARE_FLOP) $(SPARE_FLOPS) $(SPARE_TIE) $(SPARE_TIE_FANOUT) $(SPARE_DENSITY))
+	$(call stamp,flow/grt.tcl flow/macro_diodes.tcl flow/rc.tcl flow/report_timing.tcl flow/group_slack.tcl flow/spare_sites.tcl flow/spare_leaves.tcl flow/clock_domains.tcl scripts/spare_clocks.tcl $(FLOW_DIR)/07_cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(KIT) $(FAST_LIBS),$(GRT_LAYER_ADJUSTMENTS) $(GRT_SLEW_MARGIN) $(GRT_CAP_MARGIN) $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(ANTENNA_DIODE) $(MACRO_DIODE_REACH) $(MACRO_HALO) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(REPORT_PATHS) $(DONT_USE) $(SPARE_GATE_REACH) $(SPARE_FLOP_REACH) $(SPARE_GATE_MARGIN) $(SPARE_FLOP_MARGIN) $(SPARE_GATES) $(SPARE_DOMAINS) $(SPARE_CLOCK_GATE) $(SPARE_FLOP) $(SPARE_FLOPS) $(SPARE_TIE) $(SPARE_TIE_FANOUT) $(SPARE_DENSITY))
 
 $(FLOW_DIR)/08_grt.odb: $(FLOW_DIR)/08_grt.stamp
 	@echo "grt"; start=$$(date +%s); \

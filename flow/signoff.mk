@@ -16,9 +16,10 @@ SIGNOFF_SPEF_fast = fast_1p32V_m40C
 # The simulations run on the hand-off netlist of the final database
 FINAL_NETLIST ?= $(VIEWS_DIR)/$(DESIGN).v
 OWN_CHECKS = check-floorplan-final check-skew-schedule check-clock-tree check-hold-buffers \
-  check-scan-shift-final check-xprop-final check-tm2 check-views
+  check-scan-shift-final check-xprop-final check-tm2 check-macro-diodes check-antenna-gds check-views
 
-.PHONY: signoff signoff-level check-tools check-floorplan-final check-scan-shift-final check-xprop-final check-tm2 test-tm2
+.PHONY: signoff signoff-level check-tools check-floorplan-final check-scan-shift-final check-xprop-final check-tm2 test-tm2 \
+  check-macro-diodes check-antenna-gds test-antenna-gds
 
 # Every stage of the base to GDS and its whole sign-off run with each of the
 # project's own checks. Each check is run even when an earlier one fails, and
@@ -97,6 +98,49 @@ test-tm2:
 	@wrong=0; for case in build/tm2_cases/*.gds; do \
 	  expected=$$(cat $${case%.gds}.expected); \
 	  if python3 scripts/check_tm2.py $$case > $${case%.gds}.log 2>&1; then got=PASS; else got=FAIL; fi; \
+	  echo "$$got $$(basename $$case .gds) (expected $$expected)"; \
+	  [ "$$got" = "$$expected" ] || wrong=1; \
+	done; exit $$wrong
+
+# DIODES AT THE MACROS
+check-macro-diodes: $(FINAL_DB)
+	@mkdir -p $(LOGS); CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_macro_diodes.tcl 2>&1 | tee $(LOGS)/check_macro_diodes.log
+
+# ANTENNAS IN THE GDS
+# The kit's antenna deck counts a driver or diode on a net even where only a
+# higher metal joins it to a gate. A copy of the deck made at run time counts
+# each only from the metal that joins it, and reads the wires and gates
+# inside the macros, which check_antennas does not see. It takes about half
+# an hour on the block.
+ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+STRICT_DECK = $(CHECKS_DIR)/antenna_strict.drc
+ANTENNA_THREADS = 8
+
+$(STRICT_DECK): $(ANTENNA_DECK)
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(ANTENNA_DECK))'|" $< > $@
+
+# One GDS through the strict deck into a report, whose path KLayout takes
+# from the GDS's folder unless it is absolute
+define strict_antenna
+	rm -f $(3); klayout -b -r $(STRICT_DECK) -rd input=$(1) -rd topcell=$(2) -rd report=$(3) \
+	  -rd threads=$(ANTENNA_THREADS) > $(3:.lyrdb=.log) 2>&1 || { tail -5 $(3:.lyrdb=.log); exit 1; }
+endef
+
+check-antenna-gds: $(FINAL_GDS) $(STRICT_DECK)
+	@mkdir -p $(LOGS)
+	@$(call strict_antenna,$(FINAL_GDS),$(DESIGN),$(abspath $(CHECKS_DIR))/antenna_strict.lyrdb)
+	@python3 scripts/check_antenna_gds.py $(CHECKS_DIR)/antenna_strict.lyrdb --deck $(STRICT_DECK) 2>&1 \
+	  | tee $(LOGS)/check_antenna_gds.log
+
+# The check's own cases: each must give the verdict written beside it
+test-antenna-gds: $(STRICT_DECK)
+	@python3 tests/cases/antenna/make_cases.py $(CELL_GDS) build/antenna_cases
+	@wrong=0; for case in build/antenna_cases/*.gds; do \
+	  expected=$$(cat $${case%.gds}.expected); \
+	  $(call strict_antenna,$$case,antenna_case,$$PWD/$${case%.gds}.lyrdb); \
+	  if python3 scripts/check_antenna_gds.py $${case%.gds}.lyrdb --deck $(STRICT_DECK) > $${case%.gds}.txt 2>&1; then got=PASS; else got=FAIL; fi; \
 	  echo "$$got $$(basename $$case .gds) (expected $$expected)"; \
 	  [ "$$got" = "$$expected" ] || wrong=1; \
 	done; exit $$wrong
