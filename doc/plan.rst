@@ -775,6 +775,27 @@ Power grid
   the power of the workload run. The block is one level, so it has the whole
   3%. The strap pitch follows from the first power figure.
 
+Antennas
+========
+
+* The macro abstracts carry neither the wires nor the gates inside the SRAMs,
+  so ``check_antennas`` and ``repair_antennas`` judge a net into or out of a
+  macro without them.
+* Each signal input of a macro, tied inputs and clock pins included, and each
+  standard-cell input that a macro output drives has an sg13g2_antennanp on
+  its net within ``MACRO_DIODE_REACH`` of 40 um, so that a short low wire
+  joins the diode to the pin whatever the route of the rest of the net.
+* The global-route stage places the diodes before its first route and tops
+  them up after its repairs. The post-route ECO tops them up after its hold
+  repair. Either stops on a pin left beyond reach.
+* ``repair_antennas`` repairs every net as the abstracts give it, with a
+  ratio margin of 10%.
+* The kit's antenna deck counts a driver or diode on a net even where only a
+  higher metal joins it, so it passes a net whose lower wires break the
+  ratio before the diode is reached. Our check runs a copy of the deck that
+  counts each driver and diode only from the metal that joins it, on the
+  final GDS with the SRAMs' layouts in it.
+
 Scan
 ====
 

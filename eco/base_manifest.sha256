@@ -1,4 +1,4 @@
-46c299360521e721ca9d03cf5e0285a9813a0f8f8ee3250eb8f35dc6acf5d888  Makefile
+0a16b2c11206bb80ef5bfd7e46defd812de29ad45ffafbf8c0012c4d55394c12  Makefile
 cdd53b4d75c8fac10588d8f13fe17377345ca3ff6d788851764ab6042700b3fa  design.json
 3e356b805638b60913beaa8790c98f473d6bb4c5688255d3fc07d87a03a60a04  constraints/func.sdc
 48f6e15d3bdbe7efa5426d51658a46261fab605dd04278c1eb7477682bc186b9  constraints/shift.sdc
@@ -10,25 +10,26 @@ b01fda804e4ee727386fab8ecb2116fa2cbcdaa913c529f49717c1790e3526f4  flow/clock_arr
 718ae00fa5f0f34b9b1f89e4676754718fda18baf1a34049e9df0fff59d0291a  flow/cts.mk
 a82f6ff36fb561e527bc23ad1322201f56fc44e36d6e6b2b21a0c7a859af57a2  flow/cts.tcl
 c87766f95bf117ee93e687c86df25e1f9f50646212a0d434b0a13796fd117a3a  flow/cts_timing.tcl
-bd4c4e61dce530e4872e65eddd67a4589ddbb297e44c3de4f97108a0c0691f4d  flow/eco.mk
-888ae0f76df4e9101fdb53693bdfef91a47b27f94761d74283fba126b74fa8a8  flow/eco.tcl
+861ecc92e238552b4c1ab98375957fd01e43aa3737ad325e6c16388e66ce5e22  flow/eco.mk
+03e6c001b68d5cec7a19d1831d754767586e1c86d89db964930f1e2441276933  flow/eco.tcl
 4cdc6b8cd8447b1fc873423257fcc076f784f94d67028ce0f56f140c79816f5f  flow/final.tcl
 4f96446e7d7a9f9ac974d80991b5d141650d0b25a8a014c72fbb2b376a9fde4f  flow/floorplan.tcl
 b129ce4405c1304a23f01f0fb5384e77e50cf50a02e4e9c944ea3437eeec5133  flow/gds.py
 26c4cd3e8ae5c94426faa0c68e97d32be78981d88e5b6ef6e2e9296736e4a4f5  flow/group_slack.tcl
-e602d48f6019ebd0740d992ab4732cc8e091db89b837e3f18b449d6afaf0ef2f  flow/grt.tcl
+f2962813279ba9c4294eba3e253476ebe49a769167ff0cf0b3aae23c7ea27c8a  flow/grt.tcl
 a0ff4b4dc83583c010553b9f7553b60017f44c0bcbe3e70423029eea25a56663  flow/handoff_sdc.tcl
+16b4b155bc95cf6e24ade24054aa7dc93c4355453f6e769acff43d11cde48cc5  flow/macro_diodes.tcl
 4f80e97c495a9e157c59aa6c4bf4ec47a199e250e618b99fbc4eb9a55ca09ead  flow/pdn.tcl
 aada08fa0e8f8a4be1f7983649bd598537ca72f56983fa4c8211c1cd5fcc000c  flow/picture.tcl
 5b7d10b8fe0ca4b863881b9ac5efb1c4dd037e98b3bf9c532df3583da2060a4c  flow/place.tcl
 281f793821362cb777f98c36768a582507da5e90b82049ab4e94c51414532049  flow/rc.tcl
 629c215cbdcda812e4e1c6a3c94712f04a2306c010a13a8f5bfeacbd782cee83  flow/report_timing.tcl
-5e2ab3f96fc57e32860166f103039599e3c3878ae84053d05ad3b90583d81ce2  flow/route.mk
+9c5e2f201abe07941e00e04bedfa752cf222b20920a6011d3a8666188957fe73  flow/route.mk
 19f3a6ae15436ec8854a04d93ce66ab9be74421468ca8384ab6c1bfb59bc8093  flow/route.tcl
 9bafae65969ff807ccbdacef935f992f87831a8cc2631067a922f623e51bd9fa  flow/scan.tcl
 cc792dac0e40bc654d11f2407a65435225f0c2bb2097ec3a1f6b422d337a01e7  flow/scan_trace.tcl
 c0c2cb5b50d11284016e178e04a2f3853e14d999d6f087c4572a2113b07cf3c2  flow/settings.mk
-2f55fde681eb97e866f2b970d99ec4dbe451cd7ed2225dab3566b03ffa6623f2  flow/signoff.mk
+af4b48dbe91a3c752d1efbdc0d01a3005a015749d0bb0e5c3625d3d35b9607f6  flow/signoff.mk
 d1589c71ff17afa22b7a331539d3f1ea9640a372325cbda387e6f346a126e9ed  flow/skew_schedule.tcl
 096d9132fddfb1af9bc64d7b90669090520485c2aff8501f5798d697e66c690a  flow/spare_leaves.tcl
 f4c00a2114c18c4eee834757f154e8d80584052f81cfdec6954be591edd56a8e  flow/spare_sites.tcl

@@ -110,8 +110,8 @@ check-macro-diodes: $(FINAL_DB)
 # The kit's antenna deck counts a driver or diode on a net even where only a
 # higher metal joins it to a gate. A copy of the deck made at run time counts
 # each only from the metal that joins it, and reads the wires and gates
-# inside the macros, which check_antennas does not see. It takes about half
-# an hour on the block.
+# inside the macros, which check_antennas does not see. It takes about 18
+# minutes on the block.
 ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 STRICT_DECK = $(CHECKS_DIR)/antenna_strict.drc
 ANTENNA_THREADS = 8

@@ -2,11 +2,11 @@ Figures of the integration notes
 ================================
 
 The measured figures of ``doc/integration.rst`` come from the release run
-``release_2_0`` (``runs/release_2_0.rst``), the clean build of commit
-4997671, signed off with ``make signoff SIGNOFF_FLAGS=--record``. From
+``release_2_1`` (``runs/release_2_1.rst``), the clean build of commit
+7677a79, signed off with ``make signoff SIGNOFF_FLAGS=--record``. From
 release 2.0 the released block is the base build itself. Its sign-off
-report names the database ``build/flow/10_final.odb`` (sha256 a5be51d4...)
-and the GDS ``build/flow/final.gds`` (sha256 216a89a2...). The own checks
+report names the database ``build/flow/10_final.odb`` (sha256 1bb3e33c...)
+and the GDS ``build/flow/final.gds`` (sha256 9a03b92b...). The own checks
 read that database with the parasitics that its sign-off run extracted, and
 its views in ``build/views/`` were made from it and passed
 ``make check-views`` with 48 checks and 0 failures.
@@ -34,128 +34,136 @@ of release 1.0 while its sign-off was still running, it ended with status
 1 and listed the missing report and logs. A rebuilt block needs it run
 again and every figure replaced.
 
-Output on release 2.0
+Output on release 2.1
 ---------------------
 
 ::
 
    INPUTS
-     10_final.odb sha256                          a5be51d4..., sign-off judged a5be51d4..., same
-     final.gds sha256                             216a89a2..., sign-off judged 216a89a2..., same
-     10_final.odb sha256 in full                  a5be51d493a1ffcbb18fe4f08ffaf4bdd3526786f82dd5d5f20f41beb95b8f24
-     views gds sha256                             216a89a2...
+     10_final.odb sha256                          1bb3e33c..., sign-off judged 1bb3e33c..., same
+     final.gds sha256                             9a03b92b..., sign-off judged 9a03b92b..., same
+     10_final.odb sha256 in full                  1bb3e33cd0530d42ed2fcbf4cbc9d8396a292e3d879ac3298d150bfd131a0733
+     views gds sha256                             9a03b92b...
      sign-off verdict                             PASS (version 1.6d)
    SIGN-OFF FIGURES
-     power_mw                                     58.13
-     internal, switching, leakage mW              44.50, 13.61, 0.013
-     clock, macro mW                              23.28, 0.36
+     power_mw                                     58.12
+     internal, switching, leakage mW              44.49, 13.61, 0.013
+     clock, macro mW                              23.27, 0.36
      workload_ns                                  356,614.59
      registers                                    7919
-     power/total                                  pass: 58.13 mW on the run test=workload, mode func, corner typ_1p20V_25C
-     ir/drop/VDD                                  pass: 0.0775 % (at most 3), 0.93 mV at clkbuf_7_61__f_line_register_root_net (984.437, 711.092)
-     ir/drop/VSS                                  pass: 0.0895 % (at most 3), 1.07 mV at clkbuf_0_readout_read_root_net (971.957, 252.957)
-     mean arrival clk_line func slow typ fast     2.164, 1.359, 0.902
-     mean arrival clk_ro func slow typ fast       2.065, 1.286, 0.846
-     mean arrival pclk func slow typ fast         0.706, 0.436, 0.282
-     mean arrival scan_clk shift slow typ fast    2.220, 1.389, 0.921
-     setup, hold func slow_1p08V_125C             0.457, 0.158
-     setup, hold func typ_1p20V_25C               2.432, 0.098
-     setup, hold func fast_1p32V_m40C             2.941, 0.061
-     setup, hold shift slow_1p08V_125C            15.975, 0.158
-     setup, hold shift typ_1p20V_25C              17.903, 0.098
-     setup, hold shift fast_1p32V_m40C            18.275, 0.061
-     port_skew/func/slow_1p08V_125C/pclk          pass: 0.027842 ns (at most 1.2), apb_front.hold_address[0]$_DFFE_PP_/CLK at 0.7339, mean 0.7061; 0 of 86 port registers over
-     port_skew/func/slow_1p08V_125C/clk_line      pass: 0.10128 ns (at most 0.5), row_seq.frame_sync_pin$_DFF_PN0_/CLK at 2.265, mean 2.164; 0 of 279 port registers over
-     port_skew/func/typ_1p20V_25C/pclk            pass: 0.016876 ns (at most 1.2), apb_front.hold_address[0]$_DFFE_PP_/CLK at 0.4532, mean 0.4363; 0 of 86 port registers over
-     port_skew/func/typ_1p20V_25C/clk_line        pass: 0.064072 ns (at most 0.5), row_seq.frame_sync_pin$_DFF_PN0_/CLK at 1.423, mean 1.359; 0 of 279 port registers over
-     port_skew/func/fast_1p32V_m40C/pclk          pass: 0.010578 ns (at most 1.2), apb_front.hold_address[0]$_DFFE_PP_/CLK at 0.2927, mean 0.2822; 0 of 86 port registers over
-     port_skew/func/fast_1p32V_m40C/clk_line      pass: 0.046615 ns (at most 0.5), row_seq.frame_sync_pin$_DFF_PN0_/CLK at 0.9487, mean 0.902; 0 of 279 port registers over
-     port_skew/shift/slow_1p08V_125C/scan_clk     pass: 0.33246 ns (at most 1.2), banks[3].bank.capture.row_address[0]$_DFFE_PP_/CLK at 2.552, mean 2.22; 0 of 7915 port registers over
-     port_skew/shift/typ_1p20V_25C/scan_clk       pass: 0.2122 ns (at most 1.2), banks[3].bank.capture.row_address[0]$_DFFE_PP_/CLK at 1.602, mean 1.389; 0 of 7915 port registers over
-     port_skew/shift/fast_1p32V_m40C/scan_clk     pass: 0.14689 ns (at most 1.2), banks[3].bank.capture.row_address[0]$_DFFE_PP_/CLK at 1.068, mean 0.9214; 0 of 7915 port registers over
-     output_setup/func/slow_1p08V_125C            pass: 1.517 ns (at least 0), row_seq.row_addr[1]$_DFFE_PN0P_/Q to row_addr[1]
-     output_hold/func/slow_1p08V_125C             pass: 0.46725 ns (at least 0), apb_front.prdata[14]$_DFFE_PN0P_/Q to apb_prdata[14]
-     output_setup/func/typ_1p20V_25C              pass: 2.4315 ns (at least 0), row_seq.row_addr[1]$_DFFE_PN0P_/Q to row_addr[1]
-     output_hold/func/typ_1p20V_25C               pass: 0.27224 ns (at least 0), apb_front.prdata[14]$_DFFE_PN0P_/Q to apb_prdata[14]
-     output_setup/func/fast_1p32V_m40C            pass: 2.9414 ns (at least 0), row_seq.row_addr[1]$_DFFE_PN0P_/Q to row_addr[1]
-     output_hold/func/fast_1p32V_m40C             pass: 0.1624 ns (at least 0), apb_front.prdata[14]$_DFFE_PN0P_/Q to apb_prdata[14]
-     output_setup/shift/slow_1p08V_125C           pass: 21.227 ns (at least 0), banks[0].bank.segment[0].scanner.work[3]$_SDFF_PN0_/Q to scan_out[5]
-     output_hold/shift/slow_1p08V_125C            pass: 0.75278 ns (at least 0), apb_regs.bank_counter[3].index[3].counter.value[3]$_DFFE_PN0P_/Q to scan_out[0]
-     output_setup/shift/typ_1p20V_25C             pass: 21.835 ns (at least 0), banks[0].bank.segment[0].scanner.work[3]$_SDFF_PN0_/Q to scan_out[5]
-     output_hold/shift/typ_1p20V_25C              pass: 0.44064 ns (at least 0), apb_regs.bank_counter[3].index[3].counter.value[3]$_DFFE_PN0P_/Q to scan_out[0]
-     output_setup/shift/fast_1p32V_m40C           pass: 22.177 ns (at least 0), banks[0].bank.segment[0].scanner.work[3]$_SDFF_PN0_/Q to scan_out[5]
-     output_hold/shift/fast_1p32V_m40C            pass: 0.27631 ns (at least 0), apb_regs.bank_counter[3].index[3].counter.value[3]$_DFFE_PN0P_/Q to scan_out[0]
+     power/total                                  pass: 58.12 mW on the run test=workload, mode func, corner typ_1p20V_25C
+     ir/drop/VDD                                  pass: 0.075333 % (at most 3), 0.904 mV at clkbuf_7_61__f_line_register_root_net (984.437, 711.092)
+     ir/drop/VSS                                  pass: 0.08875 % (at most 3), 1.06 mV at clkbuf_0_readout_read_root_net (971.957, 252.957)
+     mean arrival clk_line func slow typ fast     2.151, 1.349, 0.895
+     mean arrival clk_ro func slow typ fast       2.067, 1.289, 0.848
+     mean arrival pclk func slow typ fast         0.668, 0.416, 0.269
+     mean arrival scan_clk shift slow typ fast    2.210, 1.380, 0.915
+     setup, hold func slow_1p08V_125C             0.841, 0.164
+     setup, hold func typ_1p20V_25C               2.525, 0.100
+     setup, hold func fast_1p32V_m40C             2.995, 0.060
+     setup, hold shift slow_1p08V_125C            15.516, 0.164
+     setup, hold shift typ_1p20V_25C              17.613, 0.100
+     setup, hold shift fast_1p32V_m40C            18.105, 0.060
+     port_skew/func/slow_1p08V_125C/pclk          pass: 0.027754 ns (at most 1.2), apb_front.hold_address[0]$_DFFE_PP_/CLK at 0.6961, mean 0.6683; 0 of 86 port registers over
+     port_skew/func/slow_1p08V_125C/clk_line      pass: 0.10438 ns (at most 0.5), banks[1].bank.capture.pin_data[45]$_DFF_P_/CLK at 2.047, mean 2.151; 0 of 279 port registers over
+     port_skew/func/typ_1p20V_25C/pclk            pass: 0.017006 ns (at most 1.2), apb_front.hold_address[0]$_DFFE_PP_/CLK at 0.4332, mean 0.4162; 0 of 86 port registers over
+     port_skew/func/typ_1p20V_25C/clk_line        pass: 0.066219 ns (at most 0.5), row_seq.frame_sync_pin$_DFF_PN0_/CLK at 1.415, mean 1.349; 0 of 279 port registers over
+     port_skew/func/fast_1p32V_m40C/pclk          pass: 0.010947 ns (at most 1.2), apb_front.hold_address[0]$_DFFE_PP_/CLK at 0.2799, mean 0.2689; 0 of 86 port registers over
+     port_skew/func/fast_1p32V_m40C/clk_line      pass: 0.047495 ns (at most 0.5), row_seq.frame_sync_pin$_DFF_PN0_/CLK at 0.9422, mean 0.8947; 0 of 279 port registers over
+     port_skew/shift/slow_1p08V_125C/scan_clk     pass: 0.31528 ns (at most 1.2), banks[3].bank.capture.row_address[8]$_DFFE_PP_/CLK at 2.525, mean 2.21; 0 of 7915 port registers over
+     port_skew/shift/typ_1p20V_25C/scan_clk       pass: 0.20613 ns (at most 1.2), banks[3].bank.capture.row_address[8]$_DFFE_PP_/CLK at 1.587, mean 1.38; 0 of 7915 port registers over
+     port_skew/shift/fast_1p32V_m40C/scan_clk     pass: 0.14665 ns (at most 1.2), banks[3].bank.capture.row_address[8]$_DFFE_PP_/CLK at 1.062, mean 0.915; 0 of 7915 port registers over
+     output_setup/func/slow_1p08V_125C            pass: 1.6852 ns (at least 0), row_seq.row_addr[1]$_DFFE_PN0P_/Q to row_addr[1]
+     output_hold/func/slow_1p08V_125C             pass: 0.46758 ns (at least 0), apb_front.prdata[14]$_DFFE_PN0P_/Q to apb_prdata[14]
+     output_setup/func/typ_1p20V_25C              pass: 2.5252 ns (at least 0), row_seq.row_addr[1]$_DFFE_PN0P_/Q to row_addr[1]
+     output_hold/func/typ_1p20V_25C               pass: 0.27253 ns (at least 0), apb_front.prdata[14]$_DFFE_PN0P_/Q to apb_prdata[14]
+     output_setup/func/fast_1p32V_m40C            pass: 2.9955 ns (at least 0), row_seq.row_addr[1]$_DFFE_PN0P_/Q to row_addr[1]
+     output_hold/func/fast_1p32V_m40C             pass: 0.16233 ns (at least 0), apb_front.prdata[14]$_DFFE_PN0P_/Q to apb_prdata[14]
+     output_setup/shift/slow_1p08V_125C           pass: 21.203 ns (at least 0), banks[0].bank.segment[0].scanner.work[3]$_SDFF_PN0_/Q to scan_out[5]
+     output_hold/shift/slow_1p08V_125C            pass: 0.75937 ns (at least 0), apb_regs.bank_counter[3].index[3].counter.value[3]$_DFFE_PN0P_/Q to scan_out[0]
+     output_setup/shift/typ_1p20V_25C             pass: 21.82 ns (at least 0), banks[0].bank.segment[0].scanner.work[3]$_SDFF_PN0_/Q to scan_out[5]
+     output_hold/shift/typ_1p20V_25C              pass: 0.44781 ns (at least 0), apb_regs.bank_counter[3].index[3].counter.value[3]$_DFFE_PN0P_/Q to scan_out[0]
+     output_setup/shift/fast_1p32V_m40C           pass: 22.167 ns (at least 0), banks[0].bank.segment[0].scanner.work[3]$_SDFF_PN0_/Q to scan_out[5]
+     output_hold/shift/fast_1p32V_m40C            pass: 0.28154 ns (at least 0), apb_regs.bank_counter[3].index[3].counter.value[3]$_DFFE_PN0P_/Q to scan_out[0]
      port_buffers                                 pass: 0 ports meet logic with no buffer or pad between
    SIGN-OFF ITEMS NOT PASSED
    CLOCK TREE CHECKS
      func slow database, parasitics               build/flow/10_final.odb, build/signoff/gridiron_zse_spef/slow.spef
-     func slow pclk insertion at most             0.739 (apb_reset_sync.second_stage$_DFF_PN0_/CLK)
-     func slow clk_line insertion at most         2.496 (banks[3].bank.capture.row_address[0]$_DFFE_PP_/CLK)
-     func slow clk_ro insertion at most           2.314 (bank_mux.word_count[8]$_DFFE_PP_/CLK)
-     func slow pclk unscheduled pins              0.694 to 0.739 ns over 92, skew 0.045
-     func slow clk_line unscheduled pins          1.957 to 2.496 ns over 7490, skew 0.539
-     func slow clk_ro unscheduled pins            1.888 to 2.314 ns over 333, skew 0.426
+     func slow pclk insertion at most             0.701 (apb_reset_sync.second_stage$_DFF_PN0_/CLK)
+     func slow clk_line insertion at most         2.467 (banks[3].bank.capture.row_address[8]$_DFFE_PP_/CLK)
+     func slow clk_ro insertion at most           2.267 (bank_mux.word_count[8]$_DFFE_PP_/CLK)
+     func slow pclk unscheduled pins              0.656 to 0.701 ns over 92, skew 0.045
+     func slow clk_line unscheduled pins          1.932 to 2.467 ns over 7490, skew 0.534
+     func slow clk_ro unscheduled pins            1.884 to 2.267 ns over 333, skew 0.383
      func slow spares                             58 spare flops behind 58 spare clock gates, 0 gates enabled
+     func slow clk_line spare clock gates         2.048 to 2.467 ns over 39
+     func slow clk_ro spare clock gates           2.013 to 2.306 ns over 16
+     func slow pclk spare clock gates             0.673 to 0.707 ns over 3
      func slow verdict                            check_clock_tree: clean in func at slow
      func fast database, parasitics               build/flow/10_final.odb, build/signoff/gridiron_zse_spef/fast.spef
-     func fast pclk insertion at most             0.297 (apb_reset_sync.second_stage$_DFF_PN0_/CLK)
-     func fast clk_line insertion at most         1.048 (banks[3].bank.capture.row_address[0]$_DFFE_PP_/CLK)
-     func fast clk_ro insertion at most           0.987 (banks[2].bank.read_select_data$_DFFE_PP_/CLK)
-     func fast pclk unscheduled pins              0.272 to 0.297 ns over 92, skew 0.025
-     func fast clk_line unscheduled pins          0.811 to 1.048 ns over 7490, skew 0.237
-     func fast clk_ro unscheduled pins            0.800 to 0.987 ns over 333, skew 0.187
+     func fast pclk insertion at most             0.284 (apb_reset_sync.second_stage$_DFF_PN0_/CLK)
+     func fast clk_line insertion at most         1.041 (banks[3].bank.capture.row_address[8]$_DFFE_PP_/CLK)
+     func fast clk_ro insertion at most           0.907 (bank_mux.word_count[8]$_DFFE_PP_/CLK)
+     func fast pclk unscheduled pins              0.259 to 0.284 ns over 92, skew 0.025
+     func fast clk_line unscheduled pins          0.804 to 1.041 ns over 7490, skew 0.237
+     func fast clk_ro unscheduled pins            0.799 to 0.907 ns over 333, skew 0.109
      func fast spares                             58 spare flops behind 58 spare clock gates, 0 gates enabled
+     func fast clk_line spare clock gates         0.859 to 1.041 ns over 39
+     func fast clk_ro spare clock gates           0.835 to 0.937 ns over 16
+     func fast pclk spare clock gates             0.272 to 0.289 ns over 3
      func fast verdict                            check_clock_tree: clean in func at fast
      shift slow database, parasitics              build/flow/10_final.odb, build/signoff/gridiron_zse_spef/slow.spef
-     shift slow scan_clk insertion at most        2.552 (banks[3].bank.capture.row_address[0]$_DFFE_PP_/CLK)
-     shift slow line on scan_clk                  2.014 to 2.552 ns, mean 2.220 over 7490
-     shift slow readout on scan_clk               2.010 to 2.471 ns, mean 2.221 over 338
-     shift slow apb on scan_clk                   2.185 to 2.230 ns, mean 2.197 over 92
-     shift slow domain means                      PASS shift slow readout  mean -0.001 ns from the line domain's, at most 0.32
-     shift slow domain means                      PASS shift slow apb      mean 0.023 ns from the line domain's, at most 0.32
+     shift slow scan_clk insertion at most        2.525 (banks[3].bank.capture.row_address[8]$_DFFE_PP_/CLK)
+     shift slow line on scan_clk                  1.991 to 2.525 ns, mean 2.210 over 7490
+     shift slow readout on scan_clk               2.041 to 2.425 ns, mean 2.225 over 338
+     shift slow apb on scan_clk                   2.149 to 2.195 ns, mean 2.162 over 92
+     shift slow domain means                      PASS shift slow readout  mean -0.015 ns from the line domain's, at most 0.32
+     shift slow domain means                      PASS shift slow apb      mean 0.048 ns from the line domain's, at most 0.32
      shift slow spares                            58 spare flops behind 58 spare clock gates, 0 gates enabled
+     shift slow scan_clk spare clock gates        2.106 to 2.525 ns over 58
      shift slow verdict                           check_clock_tree: clean in shift at slow
      shift fast database, parasitics              build/flow/10_final.odb, build/signoff/gridiron_zse_spef/fast.spef
-     shift fast scan_clk insertion at most        1.068 (banks[3].bank.capture.row_address[0]$_DFFE_PP_/CLK)
-     shift fast line on scan_clk                  0.831 to 1.068 ns, mean 0.922 over 7490
-     shift fast readout on scan_clk               0.831 to 1.048 ns, mean 0.907 over 338
-     shift fast apb on scan_clk                   0.907 to 0.931 ns, mean 0.917 over 92
-     shift fast domain means                      PASS shift fast readout  mean 0.015 ns from the line domain's, at most 0.12
-     shift fast domain means                      PASS shift fast apb      mean 0.005 ns from the line domain's, at most 0.12
+     shift fast scan_clk insertion at most        1.062 (banks[3].bank.capture.row_address[8]$_DFFE_PP_/CLK)
+     shift fast line on scan_clk                  0.825 to 1.062 ns, mean 0.915 over 7490
+     shift fast readout on scan_clk               0.838 to 0.969 ns, mean 0.910 over 338
+     shift fast apb on scan_clk                   0.894 to 0.919 ns, mean 0.904 over 92
+     shift fast domain means                      PASS shift fast readout  mean 0.005 ns from the line domain's, at most 0.12
+     shift fast domain means                      PASS shift fast apb      mean 0.011 ns from the line domain's, at most 0.12
      shift fast spares                            58 spare flops behind 58 spare clock gates, 0 gates enabled
+     shift fast scan_clk spare clock gates        0.880 to 1.062 ns over 58
      shift fast verdict                           check_clock_tree: clean in shift at fast
    SKEW SCHEDULE CHECKS
      slow database, parasitics                    build/flow/10_final.odb, build/signoff/gridiron_zse_spef/slow.spef
-     slow A_CLK bank 0                            -0.907 to -0.907 ns over 2, plan -0.900, 0 failed, pair difference 0.000
-     slow A_CLK bank 1                            -0.935 to -0.935 ns over 2, plan -0.900, 0 failed, pair difference 0.000
+     slow A_CLK bank 0                            -0.885 to -0.885 ns over 2, plan -0.900, 0 failed, pair difference 0.000
+     slow A_CLK bank 1                            -0.932 to -0.932 ns over 2, plan -0.900, 0 failed, pair difference 0.000
      slow A_CLK bank 2                            -0.921 to -0.921 ns over 2, plan -0.900, 0 failed, pair difference 0.000
-     slow A_CLK bank 3                            -0.956 to -0.956 ns over 2, plan -0.900, 0 failed, pair difference 0.000
-     slow B_CLK bank 0                            -0.940 to -0.940 ns over 2, plan -0.900, 0 failed, pair difference 0.000
-     slow B_CLK bank 1                            -0.845 to -0.842 ns over 2, plan -0.900, 0 failed, pair difference 0.003
-     slow B_CLK bank 2                            -0.940 to -0.940 ns over 2, plan -0.900, 0 failed, pair difference 0.000
-     slow B_CLK bank 3                            -0.844 to -0.844 ns over 2, plan -0.900, 0 failed, pair difference 0.000
-     slow lane_d registers                        +0.695 to +0.695 ns over 4, plan +0.700, 0 failed, pair difference 0.000
-     slow scanner spread                          largest 0.015 ns over 32 scanners, 0 failed
+     slow A_CLK bank 3                            -0.969 to -0.969 ns over 2, plan -0.900, 0 failed, pair difference 0.000
+     slow B_CLK bank 0                            -0.935 to -0.935 ns over 2, plan -0.900, 0 failed, pair difference 0.000
+     slow B_CLK bank 1                            -0.835 to -0.834 ns over 2, plan -0.900, 0 failed, pair difference 0.001
+     slow B_CLK bank 2                            -0.937 to -0.937 ns over 2, plan -0.900, 0 failed, pair difference 0.000
+     slow B_CLK bank 3                            -0.835 to -0.828 ns over 2, plan -0.900, 0 failed, pair difference 0.007
+     slow lane_d registers                        +0.701 to +0.702 ns over 4, plan +0.700, 0 failed, pair difference 0.001
+     slow scanner spread                          largest 0.016 ns over 32 scanners, 0 failed
      slow spares                                  58 spare flops behind 58 spare clock gates, none on a scheduled branch
      slow FAIL lines                              0
      slow verdict                                 check_skew_schedule: every offset within 0.1 ns of plan and 1.2 ns of zero at slow
      fast database, parasitics                    build/flow/10_final.odb, build/signoff/gridiron_zse_spef/fast.spef
-     fast A_CLK bank 0                            -0.374 to -0.374 ns over 2, plan -0.410, 0 failed, pair difference 0.000
-     fast A_CLK bank 1                            -0.387 to -0.387 ns over 2, plan -0.410, 0 failed, pair difference 0.000
+     fast A_CLK bank 0                            -0.367 to -0.367 ns over 2, plan -0.410, 0 failed, pair difference 0.000
+     fast A_CLK bank 1                            -0.384 to -0.384 ns over 2, plan -0.410, 0 failed, pair difference 0.000
      fast A_CLK bank 2                            -0.382 to -0.382 ns over 2, plan -0.410, 0 failed, pair difference 0.000
-     fast A_CLK bank 3                            -0.391 to -0.391 ns over 2, plan -0.410, 0 failed, pair difference 0.000
-     fast B_CLK bank 0                            -0.393 to -0.393 ns over 2, plan -0.410, 0 failed, pair difference 0.000
-     fast B_CLK bank 1                            -0.357 to -0.356 ns over 2, plan -0.410, 0 failed, pair difference 0.001
-     fast B_CLK bank 2                            -0.393 to -0.393 ns over 2, plan -0.410, 0 failed, pair difference 0.000
-     fast B_CLK bank 3                            -0.355 to -0.355 ns over 2, plan -0.410, 0 failed, pair difference 0.000
-     fast lane_d registers                        +0.300 to +0.301 ns over 4, plan +0.300, 0 failed, pair difference 0.001
-     fast scanner spread                          largest 0.012 ns over 32 scanners, 0 failed
+     fast A_CLK bank 3                            -0.398 to -0.398 ns over 2, plan -0.410, 0 failed, pair difference 0.000
+     fast B_CLK bank 0                            -0.391 to -0.391 ns over 2, plan -0.410, 0 failed, pair difference 0.000
+     fast B_CLK bank 1                            -0.353 to -0.353 ns over 2, plan -0.410, 0 failed, pair difference 0.000
+     fast B_CLK bank 2                            -0.392 to -0.392 ns over 2, plan -0.410, 0 failed, pair difference 0.000
+     fast B_CLK bank 3                            -0.351 to -0.349 ns over 2, plan -0.410, 0 failed, pair difference 0.002
+     fast lane_d registers                        +0.302 to +0.302 ns over 4, plan +0.300, 0 failed, pair difference 0.000
+     fast scanner spread                          largest 0.010 ns over 32 scanners, 0 failed
      fast spares                                  58 spare flops behind 58 spare clock gates, none on a scheduled branch
      fast FAIL lines                              0
      fast verdict                                 check_skew_schedule: every offset within 0.1 ns of plan, the lanes at least 0.240 ns, and 1.2 ns of zero at fast
    OTHER OWN CHECKS
-     check_hold_buffers                           build/flow/10_final.odb: 457 hold buffers, 7463 um2 of 934971 um2 standard-cell area, 0.80%
-     check_hold_buffers                           PASS hold buffers take 0.80% of the standard-cell area, limit 8%
+     check_hold_buffers                           build/flow/10_final.odb: 447 hold buffers, 7299 um2 of 949724 um2 standard-cell area, 0.77%
+     check_hold_buffers                           PASS hold buffers take 0.77% of the standard-cell area, limit 8%
      check_floorplan_final                        PASS  outline                die 1896.00 x 1822.00 um, 6 corners, box 3454512 um2
      check_floorplan_final                        PASS  notch                  664.00 x 729.00 um from (1232.00, 1093.00), 35.0% of width and 40.0% of height
      check_floorplan_final                        PASS  core                   (17.76, 18.90) (1878.24, 1803.06), notch from (1214.40, 1073.52)
@@ -172,8 +180,8 @@ Output on release 2.0
      check_floorplan_final                        PASS  tm2_spacing            60 TopMetal2 straps, widest 4.80 um, 0 too close
      check_floorplan_final                        PASS  scan_flops             7919 scan flops, 0 plain flops, 58 spare flops apart
      check_floorplan_final                        PASS  scan_chains            lengths 1248 1248 1249 1248 1248 1249 337 92 over 7919 scan flops, one clock each, spread 1 within a domain, 8004 enables on scan_en
-     check_floorplan_final                        PASS  spare_cells            79 clusters, 673 cells, 11213.0 um2 (1.20% of the 934971 um2 of logic cells)
-     check_floorplan_final                        PASS  spare_reach            worst in um over 37649 logic cells (1285 in no domain): inverter 191.1, nand2 188.7, nor2 188.5, mux2 185.9, buffer 192.7, line_flop 266.3, readout_flop 288.4, apb_flop 271.0
+     check_floorplan_final                        PASS  spare_cells            79 clusters, 673 cells, 11213.0 um2 (1.18% of the 949724 um2 of logic cells)
+     check_floorplan_final                        PASS  spare_reach            worst in um over 37719 logic cells (1283 in no domain): inverter 191.1, nand2 188.7, nor2 188.5, mux2 185.9, buffer 192.7, line_flop 261.4, readout_flop 295.9, apb_flop 271.0
      check_floorplan_final                        PASS  spare_ties             every input of the unused spares tied in its cluster or on its clock, at most 8 pins a tie, outputs open
      check_floorplan_final                        PASS  spare_used             no spare used (USED_SPARES unset), 2350 clock-tree nets
      check_floorplan_final                        FLOORPLAN CHECK PASSED
@@ -181,17 +189,17 @@ Output on release 2.0
      check_scan_shift_final                       SCAN SHIFT PASS: build/views/gridiron_zse.v, 7919 scan flops in 8 chains, 58 spare flops apart
      check_xprop_final                            XPROP PASS: netlist build/views/gridiron_zse.v
    SPARE CELLS
-     spare inverter reach                         191.1 um from _42346_ to spare_tile68_inverter_0 over 37649 logic cells, limit 200 um
-     spare nand2 reach                            188.7 um from _42346_ to spare_tile68_nand2_0 over 37649 logic cells, limit 200 um
-     spare nor2 reach                             188.5 um from place17201 to spare_tile68_nor2_0 over 37649 logic cells, limit 200 um
-     spare mux2 reach                             185.9 um from _58992_ to spare_tile43_mux2_0 over 37649 logic cells, limit 200 um
-     spare buffer reach                           192.7 um from _58992_ to spare_tile51_buffer_0 over 37649 logic cells, limit 200 um
-     spare line_flop reach                        266.3 um from hold19353 to spare_tile72_line_flop_0 over 34469 logic cells, limit 300 um
-     spare readout_flop reach                     288.4 um from wire19179 to spare_tile16_readout_flop_0 over 1492 logic cells, limit 300 um
+     spare inverter reach                         191.1 um from _42346_ to spare_tile68_inverter_0 over 37719 logic cells, limit 200 um
+     spare nand2 reach                            188.7 um from _42346_ to spare_tile68_nand2_0 over 37719 logic cells, limit 200 um
+     spare nor2 reach                             188.5 um from place17201 to spare_tile68_nor2_0 over 37719 logic cells, limit 200 um
+     spare mux2 reach                             185.9 um from _58992_ to spare_tile43_mux2_0 over 37719 logic cells, limit 200 um
+     spare buffer reach                           192.7 um from _58992_ to spare_tile51_buffer_0 over 37719 logic cells, limit 200 um
+     spare line_flop reach                        261.4 um from banks\[0\].bank.segment\[4\].scanner.fifo\[1\]\[8\]$_DFF_P_ to spare_tile76_line_flop_0 over 34516 logic cells, limit 300 um
+     spare readout_flop reach                     295.9 um from wire19187 to spare_tile16_readout_flop_0 over 1517 logic cells, limit 300 um
      spare apb_flop reach                         271.0 um from scan_out_7_buffer to spare_tile0_apb_flop_0 over 434 logic cells, limit 300 um
      spares used/left over 79 clusters            inverter 0/78, nand2 0/78, nor2 0/78, mux2 0/78, buffer 0/78, line 0/39, readout 0/16, apb 0/3
      spare clusters, cells, um2                   79, 673, 11213.0
-     logic cells um2, spares in percent of it     934971, 1.20
+     logic cells um2, spares in percent of it     949724, 1.18
      scan flops, spare flops                      7919, 58
    SCAN CHAINS
      chain 0                                      clk_line 1248, last apb_regs.bank_counter[3].index[3].counter.value[3]$_DFFE_PN0P_, lockup -
@@ -236,79 +244,79 @@ Output on release 2.0
      obstruction TopMetal2                        32 rectangles, 1,522,661 um2
      OVERLAP polygon                              0.0 0.0 0.0 1822.0 1232.0 1822.0 1232.0 1093.0 1896.0 1093.0 1896.0 0.0
    LIBERTY PORT TIMING
-     slow library                                 1.08 V 125.0 C, 392 pin bits, 15 buses, 695 arcs, values -1.45 to 5.57
-     slow eoc_* clk_line hold_rising              1.563
-     slow eoc_* clk_line setup_rising             -0.943
-     slow frame_sync clk_line hold_rising         1.511
-     slow frame_sync clk_line setup_rising        -1.353
-     slow APB inputs pclk hold_rising             0.243
-     slow APB inputs pclk setup_rising            3.086
-     slow row_* clk_line rising_edge              4.298
-     slow APB outputs pclk rising_edge            1.804
-     slow lane_d clk_ro rising_edge               3.365
-     slow lane_clk clk_ro combinational           1.335
-     slow scan_out clk_line rising_edge           3.725
-     slow scan_out clk_ro rising_edge             3.038
-     slow scan_out pclk rising_edge               1.869
-     typ library                                  1.20 V 25.0 C, 392 pin bits, 15 buses, 695 arcs, values -0.94 to 3.42
-     typ eoc_* clk_line hold_rising               0.998
-     typ eoc_* clk_line setup_rising              -0.607
-     typ frame_sync clk_line hold_rising          0.986
-     typ frame_sync clk_line setup_rising         -0.899
-     typ APB inputs pclk hold_rising              0.145
-     typ APB inputs pclk setup_rising             1.903
-     typ row_* clk_line rising_edge               2.613
-     typ APB outputs pclk rising_edge             1.087
-     typ lane_d clk_ro rising_edge                2.112
-     typ lane_clk clk_ro combinational            0.857
-     typ scan_out clk_line rising_edge            2.319
-     typ scan_out clk_ro rising_edge              1.907
-     typ scan_out pclk rising_edge                1.130
-     fast library                                 1.32 V -40.0 C, 392 pin bits, 15 buses, 695 arcs, values -0.64 to 2.18
-     fast eoc_* clk_line hold_rising              0.679
-     fast eoc_* clk_line setup_rising             -0.417
-     fast frame_sync clk_line hold_rising         0.680
-     fast frame_sync clk_line setup_rising        -0.627
-     fast APB inputs pclk hold_rising             0.088
-     fast APB inputs pclk setup_rising            1.199
-     fast row_* clk_line rising_edge              1.665
-     fast APB outputs pclk rising_edge            0.683
-     fast lane_d clk_ro rising_edge               1.419
-     fast lane_clk clk_ro combinational           0.576
-     fast scan_out clk_line rising_edge           1.524
-     fast scan_out clk_ro rising_edge             1.273
-     fast scan_out pclk rising_edge               0.712
-     shift_slow library                           1.08 V 125.0 C, 392 pin bits, 15 buses, 83 arcs, values -1.68 to 5.57
-     shift_slow scan_in scan_clk hold_rising      1.376
-     shift_slow scan_in scan_clk setup_rising     -0.795
-     shift_slow row_* scan_clk rising_edge        4.298
-     shift_slow APB outputs scan_clk rising_edge  3.236
-     shift_slow lane_d scan_clk rising_edge       3.461
-     shift_slow lane_clk scan_clk combinational   1.434
-     shift_slow scan_out scan_clk rising_edge     3.725
-     shift_typ library                            1.20 V 25.0 C, 392 pin bits, 15 buses, 83 arcs, values -0.93 to 3.42
-     shift_typ scan_in scan_clk hold_rising       0.877
-     shift_typ scan_in scan_clk setup_rising      -0.543
-     shift_typ row_* scan_clk rising_edge         2.611
-     shift_typ APB outputs scan_clk rising_edge   1.988
-     shift_typ lane_d scan_clk rising_edge        2.170
-     shift_typ lane_clk scan_clk combinational    0.922
-     shift_typ scan_out scan_clk rising_edge      2.318
-     shift_fast library                           1.32 V -40.0 C, 392 pin bits, 15 buses, 83 arcs, values -0.56 to 2.18
-     shift_fast scan_in scan_clk hold_rising      0.603
-     shift_fast scan_in scan_clk setup_rising     -0.400
-     shift_fast row_* scan_clk rising_edge        1.666
-     shift_fast APB outputs scan_clk rising_edge  1.300
-     shift_fast lane_d scan_clk rising_edge       1.461
-     shift_fast lane_clk scan_clk combinational   0.619
-     shift_fast scan_out scan_clk rising_edge     1.525
+     slow library                                 1.08 V 125.0 C, 392 pin bits, 15 buses, 695 arcs, values -1.41 to 5.39
+     slow eoc_* clk_line hold_rising              1.524
+     slow eoc_* clk_line setup_rising             -0.908
+     slow frame_sync clk_line hold_rising         1.488
+     slow frame_sync clk_line setup_rising        -1.329
+     slow APB inputs pclk hold_rising             0.206
+     slow APB inputs pclk setup_rising            3.131
+     slow row_* clk_line rising_edge              4.120
+     slow APB outputs pclk rising_edge            1.788
+     slow lane_d clk_ro rising_edge               3.372
+     slow lane_clk clk_ro combinational           1.332
+     slow scan_out clk_line rising_edge           3.736
+     slow scan_out clk_ro rising_edge             3.049
+     slow scan_out pclk rising_edge               1.852
+     typ library                                  1.20 V 25.0 C, 392 pin bits, 15 buses, 695 arcs, values -0.91 to 3.32
+     typ eoc_* clk_line hold_rising               0.972
+     typ eoc_* clk_line setup_rising              -0.584
+     typ frame_sync clk_line hold_rising          0.970
+     typ frame_sync clk_line setup_rising         -0.883
+     typ APB inputs pclk hold_rising              0.125
+     typ APB inputs pclk setup_rising             1.927
+     typ row_* clk_line rising_edge               2.510
+     typ APB outputs pclk rising_edge             1.079
+     typ lane_d clk_ro rising_edge                2.115
+     typ lane_clk clk_ro combinational            0.856
+     typ scan_out clk_line rising_edge            2.324
+     typ scan_out clk_ro rising_edge              1.913
+     typ scan_out pclk rising_edge                1.122
+     fast library                                 1.32 V -40.0 C, 392 pin bits, 15 buses, 695 arcs, values -0.63 to 2.12
+     fast eoc_* clk_line hold_rising              0.661
+     fast eoc_* clk_line setup_rising             -0.403
+     fast frame_sync clk_line hold_rising         0.668
+     fast frame_sync clk_line setup_rising        -0.614
+     fast APB inputs pclk hold_rising             0.076
+     fast APB inputs pclk setup_rising            1.213
+     fast row_* clk_line rising_edge              1.604
+     fast APB outputs pclk rising_edge            0.677
+     fast lane_d clk_ro rising_edge               1.421
+     fast lane_clk clk_ro combinational           0.575
+     fast scan_out clk_line rising_edge           1.526
+     fast scan_out clk_ro rising_edge             1.276
+     fast scan_out pclk rising_edge               0.705
+     shift_slow library                           1.08 V 125.0 C, 392 pin bits, 15 buses, 83 arcs, values -1.89 to 5.39
+     shift_slow scan_in scan_clk hold_rising      1.328
+     shift_slow scan_in scan_clk setup_rising     -0.631
+     shift_slow row_* scan_clk rising_edge        4.120
+     shift_slow APB outputs scan_clk rising_edge  3.220
+     shift_slow lane_d scan_clk rising_edge       3.468
+     shift_slow lane_clk scan_clk combinational   1.431
+     shift_slow scan_out scan_clk rising_edge     3.737
+     shift_typ library                            1.20 V 25.0 C, 392 pin bits, 15 buses, 83 arcs, values -1.09 to 3.32
+     shift_typ scan_in scan_clk hold_rising       0.868
+     shift_typ scan_in scan_clk setup_rising      -0.457
+     shift_typ row_* scan_clk rising_edge         2.508
+     shift_typ APB outputs scan_clk rising_edge   1.980
+     shift_typ lane_d scan_clk rising_edge        2.174
+     shift_typ lane_clk scan_clk combinational    0.920
+     shift_typ scan_out scan_clk rising_edge      2.322
+     shift_fast library                           1.32 V -40.0 C, 392 pin bits, 15 buses, 83 arcs, values -0.61 to 2.12
+     shift_fast scan_in scan_clk hold_rising      0.622
+     shift_fast scan_in scan_clk setup_rising     -0.359
+     shift_fast row_* scan_clk rising_edge        1.605
+     shift_fast APB outputs scan_clk rising_edge  1.293
+     shift_fast lane_d scan_clk rising_edge       1.463
+     shift_fast lane_clk scan_clk combinational   0.618
+     shift_fast scan_out scan_clk rising_edge     1.527
    VIEW SESSIONS
-     func slow worst slack max, min               0.86, 0.31
-     func typ worst slack max, min                2.49, 0.20
-     func fast worst slack max, min               2.98, 0.11
-     shift slow worst slack max, min              16.47, 0.31
-     shift typ worst slack max, min               18.02, 0.20
-     shift fast worst slack max, min              18.35, 0.11
+     func slow worst slack max, min               1.24, 0.34
+     func typ worst slack max, min                2.58, 0.20
+     func fast worst slack max, min               3.03, 0.11
+     shift slow worst slack max, min              16.07, 0.34
+     shift typ worst slack max, min               17.74, 0.20
+     shift fast worst slack max, min              18.19, 0.11
    VIEW CHECKS
      PASS  gds                      equal to build/flow/final.gds
      PASS  lef/size                 1896.0 x 1822.0 against the DEF's 1896.0 x 1822.0
@@ -324,31 +332,31 @@ Output on release 2.0
      PASS  lef/obs/Metal5           2970456 of 2970456 um2 of the L, 0 in the notch
      PASS  lef/obs/TopMetal1        2970456 of 2970456 um2 of the L, 0 in the notch
      PASS  lef/obs/TopMetal2        32 rectangles, 0 within 5.0 um of a strap, 0 in the notch
-     PASS  netlist                  48981 instances against 48981 in the DEF without fill, 0 VDD pins joined
-     PASS  netlist_powered          48981 instances against 48981 in the DEF without fill, 48981 VDD pins joined
+     PASS  netlist                  51647 instances against 51647 in the DEF without fill, 0 VDD pins joined
+     PASS  netlist_powered          51647 instances against 51647 in the DEF without fill, 51647 VDD pins joined
      PASS  spef/slow                *C_UNIT 1.12 PF, lines 13 on equal to slow_1p08V_125C.spef
      PASS  spef/typ                 *C_UNIT 1.0 PF, lines 13 on equal to typ_1p20V_25C.spef
      PASS  spef/fast                *C_UNIT 0.88 PF, lines 13 on equal to fast_1p32V_m40C.spef
-     PASS  lib/slow                 1.08 V 125.0 C, 2869 table values up to 5.567, lane_clk arcs ['combinational']
-     PASS  lib/typ                  1.20 V 25.0 C, 2869 table values up to 3.424, lane_clk arcs ['combinational']
-     PASS  lib/fast                 1.32 V -40.0 C, 2869 table values up to 2.184, lane_clk arcs ['combinational']
-     PASS  lib/fast_vs_slow         row_latch clock-to-output 1.3911498471615722 ns at fast, 3.4815237554585154 ns at slow
-     PASS  lib/shift_slow           1.08 V 125.0 C, 1646 table values up to 5.568, lane_clk arcs ['combinational']
-     PASS  lib/shift_typ            1.20 V 25.0 C, 1646 table values up to 3.422, lane_clk arcs ['combinational']
-     PASS  lib/shift_fast           1.32 V -40.0 C, 1646 table values up to 2.185, lane_clk arcs ['combinational']
-     PASS  lib/shift_fast_vs_slow   row_latch clock-to-output 1.392419847161572 ns at fast, 3.4822437554585153 ns at slow
+     PASS  lib/slow                 1.08 V 125.0 C, 2869 table values up to 5.389, lane_clk arcs ['combinational']
+     PASS  lib/typ                  1.20 V 25.0 C, 2869 table values up to 3.320, lane_clk arcs ['combinational']
+     PASS  lib/fast                 1.32 V -40.0 C, 2869 table values up to 2.122, lane_clk arcs ['combinational']
+     PASS  lib/fast_vs_slow         row_latch clock-to-output 1.46214 ns at fast, 3.6955719650655023 ns at slow
+     PASS  lib/shift_slow           1.08 V 125.0 C, 1646 table values up to 5.390, lane_clk arcs ['combinational']
+     PASS  lib/shift_typ            1.20 V 25.0 C, 1646 table values up to 3.318, lane_clk arcs ['combinational']
+     PASS  lib/shift_fast           1.32 V -40.0 C, 1646 table values up to 2.123, lane_clk arcs ['combinational']
+     PASS  lib/shift_fast_vs_slow   row_latch clock-to-output 1.46342 ns at fast, 3.6963215065502184 ns at slow
      PASS  sdc/func/standalone      no helper or tool variable , clocks propagated unconditionally
-     PASS  sdc/func/slow            setup 0.4570 hold 0.1577 ns against sign-off's 0.4570 0.1577, lane_d setup 3.0094/3.0094 lane_d hold 1.1495/1.1495, endpoints apart by at most 1.02 ps (tolerance 1.97), 0 unmatched, 0 references unmatched, 0 loaded and 1564 unloaded drivers without parasitics, ideal clocks none
-     PASS  sdc/func/typ             setup 2.4299 hold 0.0979 ns against sign-off's 2.4315 0.0979, lane_d setup 3.8372/3.8372 lane_d hold 0.5149/0.5149, endpoints apart by at most 1.59 ps (tolerance 2.51), 0 unmatched, 0 references unmatched, 0 loaded and 1564 unloaded drivers without parasitics, ideal clocks none
-     PASS  sdc/func/fast            setup 2.9423 hold 0.0605 ns against sign-off's 2.9414 0.0605, lane_d setup 4.2926/4.2926 lane_d hold 0.1662/0.1662, endpoints apart by at most 1.26 ps (tolerance 2.20), 0 unmatched, 0 references unmatched, 0 loaded and 1564 unloaded drivers without parasitics, ideal clocks none
+     PASS  sdc/func/slow            setup 0.8413 hold 0.1637 ns against sign-off's 0.8413 0.1637, lane_d setup 2.9994/2.9994 lane_d hold 1.1562/1.1562, endpoints apart by at most 1.06 ps (tolerance 2.01), 0 unmatched, 0 references unmatched, 0 loaded and 1564 unloaded drivers without parasitics, ideal clocks none
+     PASS  sdc/func/typ             setup 2.5277 hold 0.0999 ns against sign-off's 2.5252 0.0999, lane_d setup 3.8320/3.8320 lane_d hold 0.5186/0.5186, endpoints apart by at most 2.47 ps (tolerance 3.35), 0 unmatched, 0 references unmatched, 0 loaded and 1564 unloaded drivers without parasitics, ideal clocks none
+     PASS  sdc/func/fast            setup 2.9925 hold 0.0600 ns against sign-off's 2.9955 0.0600, lane_d setup 4.2896/4.2896 lane_d hold 0.1682/0.1682, endpoints apart by at most 2.94 ps (tolerance 3.80), 0 unmatched, 0 references unmatched, 0 loaded and 1564 unloaded drivers without parasitics, ideal clocks none
      PASS  sdc/shift/standalone     no helper or tool variable , clocks propagated unconditionally
-     PASS  sdc/shift/slow           setup 15.9746 hold 0.1577 ns against sign-off's 15.9745 0.1577, lane_d setup none/none lane_d hold none/none, endpoints apart by at most 0.07 ps (tolerance 1.07), 0 unmatched, 0 references unmatched, 0 loaded and 1564 unloaded drivers without parasitics, ideal clocks none
-     PASS  sdc/shift/typ            setup 17.9025 hold 0.0978 ns against sign-off's 17.9025 0.0978, lane_d setup none/none lane_d hold none/none, endpoints apart by at most 1.11 ps (tolerance 2.06), 0 unmatched, 0 references unmatched, 0 loaded and 1564 unloaded drivers without parasitics, ideal clocks none
-     PASS  sdc/shift/fast           setup 18.2752 hold 0.0605 ns against sign-off's 18.2752 0.0605, lane_d setup none/none lane_d hold none/none, endpoints apart by at most 1.43 ps (tolerance 2.36), 0 unmatched, 0 references unmatched, 0 loaded and 1564 unloaded drivers without parasitics, ideal clocks none
-     PASS  chip/lane_d/slow         lane_d setup 2.911282 hold 1.051255 ns over 4 and 4 outputs
-     PASS  chip/lane_d/fast         lane_d setup 4.249549 hold 0.121125 ns over 4 and 4 outputs
-     PASS  lib/slow/underated       row_latch 3.6849 ns in the block, 3.536748209606987 ns in the view, ratio 1.042
-     PASS  lib/fast/underated       row_latch 1.4709 ns in the block, 1.413165786026201 ns in the view, ratio 1.041
+     PASS  sdc/shift/slow           setup 15.5165 hold 0.1637 ns against sign-off's 15.5159 0.1637, lane_d setup none/none lane_d hold none/none, endpoints apart by at most 0.68 ps (tolerance 1.62), 0 unmatched, 0 references unmatched, 0 loaded and 1564 unloaded drivers without parasitics, ideal clocks none
+     PASS  sdc/shift/typ            setup 17.6125 hold 0.0999 ns against sign-off's 17.6125 0.0999, lane_d setup none/none lane_d hold none/none, endpoints apart by at most 2.56 ps (tolerance 3.43), 0 unmatched, 0 references unmatched, 0 loaded and 1564 unloaded drivers without parasitics, ideal clocks none
+     PASS  sdc/shift/fast           setup 18.1053 hold 0.0600 ns against sign-off's 18.1053 0.0600, lane_d setup none/none lane_d hold none/none, endpoints apart by at most 2.69 ps (tolerance 3.56), 0 unmatched, 0 references unmatched, 0 loaded and 1564 unloaded drivers without parasitics, ideal clocks none
+     PASS  chip/lane_d/slow         lane_d setup 2.900729 hold 1.057668 ns over 4 and 4 outputs
+     PASS  chip/lane_d/fast         lane_d setup 4.246472 hold 0.122986 ns over 4 and 4 outputs
+     PASS  lib/slow/underated       row_latch 3.9097 ns in the block, 3.753675458515284 ns in the view, ratio 1.042
+     PASS  lib/fast/underated       row_latch 1.5456 ns in the block, 1.48494 ns in the view, ratio 1.041
      PASS  chains/0                 1248 flops on clk_line, lockup latches -, table equal to the netlist's trace to scan_out[0], stitch report length 1248
      PASS  chains/1                 1248 flops on clk_line, lockup latches -, table equal to the netlist's trace to scan_out[1], stitch report length 1248
      PASS  chains/2                 1249 flops on clk_line, lockup latches -, table equal to the netlist's trace to scan_out[2], stitch report length 1249

@@ -506,3 +506,19 @@ deck's, where they ran. Area is the standard-cell area.
      - -
      - 0 router, 0 deck
      - 946,184 with 11,213 of spares
+   * - antenna_macros, release 2.0 rebuilt at bed3d77, GDS antenna check
+     - final GDS with release 2.0's sums, strict antenna deck and diode check, both failing
+     - -
+     - -
+     - -
+     - -
+     - 40 strict antenna markers on 3 nets
+     - -
+   * - release_2_1, clean checkout of 7677a79
+     - final GDS, full sign-off with the GDS antenna check, views, release run
+     - +0.841
+     - 0
+     - +0.164, +0.060 at fast
+     - 0
+     - 0 router, 0 deck, 0 strict antenna markers
+     - 960,937 with 11,213 of spares

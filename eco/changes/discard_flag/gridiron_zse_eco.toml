@@ -23,7 +23,7 @@ gds = "$eco/11_metal.gds"
 start = "$flow/10_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1", "TopVia2", "TopMetal2"]
-reason = "the discard flag changes wires on Metal1 to Metal5 alone and connects spare cells of release 2.0's base, a spare flop that was a sink of the line tree behind its spare clock gate among them, whose cells, places, clock trees, pins and grid stay as that release built them"
+reason = "the discard flag changes wires on Metal1 to Metal5 alone and connects spare cells of the base, a spare flop that was a sink of the line tree behind its spare clock gate among them, whose cells, places, clock trees, pins and grid stay as the base's release built them"
 
 [[goal]]
 figure = "cells_added"

@@ -1,5 +1,5 @@
 # STATUS BIT 3, A FRAME DISCARDED SINCE RST_LINE_N
-# A scratch change on release 2.0's base layers. ID keeps its value, since a
+# A scratch change on the base layers. ID keeps its value, since a
 # scratch change is no metal revision. A net is named by INSTANCE/PIN of the
 # base, with the database's escaped brackets, which stands for the net on
 # that pin before any change, by "tie" for the spare's own tie, or by a new

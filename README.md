@@ -4,43 +4,45 @@ Gridiron-ZSE is the zero-suppression engine of a binary-readout vertex-detector 
 
 ![Placed cells by unit, with the macros, the notch and the pins, drawn from the final database by `make layout-png`](doc/layout.png)
 
-Release 2.0 is the block's first all-layer revision. It carries revision 1 in the RTL, in which `CONTROL` resets with `run` clear and `ID` reads 0x5A5E_0101, a delay cell on each `lane_d` data path, hold repaired with a margin, and gated spare flops and spare gates spread over the core so that a metal-only change can reach and clock them. It is the flow of commit 4997671, built from a clean checkout with nothing set but `PATH`, `PDK_ROOT`, `FLOW_HOME` and an empty `HOME` and signed off with an empty pending list (runs/release_2_0.rst). The one row that `signoff/pending` holds now, the spare area, was added after it. `make signoff` built it and ended in SIGNOFF PASS with every own check passing, `make check-views` included, and `signoff run --release` passed. Every figure below comes from that build.
+Release 2.1 is the block's current all-layer revision. It carries revision 1 in the RTL, in which `CONTROL` resets with `run` clear and `ID` reads 0x5A5E_0101, a delay cell on each `lane_d` data path, hold repaired with a margin, and gated spare flops and spare gates spread over the core so that a metal-only change can reach and clock them. Against release 2.0 it adds an antenna diode beside each macro input and each gate that a macro output drives. Release 2.0's GDS broke the antenna ratio on three nets into SRAM address pins, which neither the flow's antenna check nor sign-off's could see (runs/antenna_macros.rst). Release 2.1 is the flow of commit 7677a79, built from a clean checkout with nothing set but `PATH`, `PDK_ROOT`, `FLOW_HOME` and an empty `HOME` (runs/release_2_1.rst). `make signoff` built it and ended in SIGNOFF PASS with every own check passing, the GDS antenna check and `make check-views` included, and `signoff run --release` passed. Every figure below comes from that build.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells | about 32,000 | 31,642 logic cells, buffers and ties aside, 7,919 scan registers, and 673 spare cells apart | release_2_0 |
-| outline | die at most 3,455,000 um2, 52% starting utilization | 1,896 x 1,822 um less a 664 x 729 um notch, 3,454,512 um2, 52.04% at the floorplan | release_2_0 |
-| setup, func, slow / typical / fast | 0 | +0.457 / +3.063 / +3.436 ns | release_2_0 |
-| hold, func and shift, slow / typical / fast | 0, goal +0.020 | +0.158 / +0.098 / +0.061 ns | release_2_0 |
-| `lane_d` hold at fast, flat and as the chip reads the views | 0, target +0.06 in the chip's view | +0.166 and +0.121 ns | release_2_0 |
-| lane offset | 1.2 ns, target 1.0 ns at slow | +0.695 ns at slow, +0.300 to +0.301 ns at fast | release_2_0 |
-| port skew, clock slew | 0.5 ns in func and 1.2 ns in shift, 150 ps at typical | 0.101 ns in func, 0.332 ns in shift, 118 ps | release_2_0 |
-| skew schedule, each offset within 100 ps of plan | slow and fast, no offset over 1.2 ns, lanes at least 0.24 ns at fast | 20 of 20 offsets (16 macro clock pins, 4 lane registers) and 32 of 32 scanner spreads at each corner | release_2_0 |
-| skew within a domain, insertion delay | 0.6 ns, 2.7 ns | clk_line 0.539 ns at slow, at most 2.496 ns in func and 2.552 ns in shift | release_2_0 |
-| domains' shift insertion, from the line domain's | 0.32 ns at slow, 0.12 ns at fast | readout -0.001 and +0.015 ns, APB +0.023 and +0.005 ns | release_2_0 |
-| capacitance, fanout, slew, port buffers | 0 pins over | 0 | release_2_0 |
-| hold buffers | under 8% of cell area | 0.80% | release_2_0 |
-| spare reach from any logic cell | 200 um to a spare of each gate kind, 300 um to a spare flop of its domain | 192.7 um (buffer), 288.4 um (readout flop) | release_2_0 |
-| spare area | about release 1.2's 9,634.5 um2 | 11,213.0 um2 in 79 clusters, 16.4% more | release_2_0, spare_cells |
-| static IR drop | 3% per rail | 0.090% | release_2_0 |
-| DRC, LVS | clean | 0 deck markers, 0 router markers, LVS clean | release_2_0 |
-| power, workload run | | 58.13 mW at typical | release_2_0 |
-| drain of four full memories | at most 82,000 ns | 81,920 ns | release_2_0 |
-| testbench, gate simulation | every run passes | 12 of 12 on RTL, 24 of 24 on netlists | release_2_0 |
-| line and branch coverage | 90% | 100% and 100% | release_2_0 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | release_2_0, mutants |
+| cells | about 32,000 | 31,642 logic cells, buffers and ties aside, 7,919 scan registers, and 673 spare cells apart | release_2_1 |
+| outline | die at most 3,455,000 um2, 52% starting utilization | 1,896 x 1,822 um less a 664 x 729 um notch, 3,454,512 um2, 52.04% at the floorplan | release_2_1 |
+| setup, func, slow / typical / fast | 0 | +0.841 / +3.107 / +3.432 ns | release_2_1 |
+| hold, func and shift, slow / typical / fast | 0, goal +0.020 | +0.164 / +0.100 / +0.060 ns | release_2_1 |
+| `lane_d` hold at fast, flat and as the chip reads the views | 0, target +0.06 in the chip's view | +0.168 and +0.123 ns | release_2_1 |
+| lane offset | 1.2 ns, target 1.0 ns at slow | +0.701 to +0.702 ns at slow, +0.302 ns at fast | release_2_1 |
+| port skew, clock slew | 0.5 ns in func and 1.2 ns in shift, 150 ps at typical | 0.104 ns in func, 0.315 ns in shift, 125 ps | release_2_1 |
+| skew schedule, each offset within 100 ps of plan | slow and fast, no offset over 1.2 ns, lanes at least 0.24 ns at fast | 20 of 20 offsets (16 macro clock pins, 4 lane registers) and 32 of 32 scanner spreads at each corner | release_2_1 |
+| skew within a domain, insertion delay | 0.6 ns, 2.7 ns | clk_line 0.534 ns at slow, at most 2.467 ns in func and 2.525 ns in shift | release_2_1 |
+| domains' shift insertion, from the line domain's | 0.32 ns at slow, 0.12 ns at fast | readout -0.015 and +0.005 ns, APB +0.048 and +0.011 ns | release_2_1 |
+| capacitance, fanout, slew, port buffers | 0 pins over | 0 | release_2_1 |
+| hold buffers | under 8% of cell area | 0.77% | release_2_1 |
+| spare reach from any logic cell | 200 um to a spare of each gate kind, 300 um to a spare flop of its domain | 192.7 um (buffer), 295.9 um (readout flop) | release_2_1 |
+| spare area | about release 1.2's 9,634.5 um2 | 11,213.0 um2 in 79 clusters, 16.4% more | release_2_1, spare_cells |
+| static IR drop | 3% per rail | 0.089% | release_2_1 |
+| DRC, LVS | clean | 0 deck markers, 0 router markers, LVS clean | release_2_1 |
+| antennas in the GDS, the SRAMs' wires and gates included | ratio 200, each driver and diode counted from the metal that joins it | 0 markers, and 2,720 macro pins and gates that macros drive with a diode within 40 um | release_2_1, antenna_macros |
+| power, workload run | | 58.12 mW at typical | release_2_1 |
+| drain of four full memories | at most 82,000 ns | 81,920 ns | release_2_1 |
+| testbench, gate simulation | every run passes | 12 of 12 on RTL, 24 of 24 on netlists | release_2_1 |
+| line and branch coverage | 90% | 100% and 100% | release_2_1 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | release_2_1, mutants |
 
 ## State
 
-- Release 2.0 is the frozen base from commit 4997671 on. `eco/base_manifest.sha256` holds the sha256 sums of its Makefile, design JSON, RTL, flow scripts, settings and constraints, and `BASE_SHA256` in eco/eco.mk holds its `10_final.odb`'s. A later metal-only change adds its stages and checks beside the base's and edits none of them, and a change to a build stage goes into the next all-layer release.
-- Earlier releases stay buildable from their own commits. `make signoff` at commit ef809a2 rebuilds release 1.2's base byte for byte and release 1.4's metal-only revision on it. Release 1.3 is the flow of commit 6d5c09f.
-- A metal-only change on release 2.0 is a folder under eco/changes. The scratch change `discard_flag` holds a sticky discard flag in one spare flop behind its re-tied clock gate. It is a trial on release 2.0's base, not a release (runs/metal_discard_flag.rst). `make signoff-eco CHANGE=discard_flag SIGNOFF_FLAGS=--record` ended in SIGNOFF PASS gridiron_zse_discard_flag (29 passed) and SIGNOFF TARGETS PASSED, with 12 nets rerouted, all touched, no clock net among them and no new clock sink. The stage takes among near spares one that keeps every logic cell within reach of another of its kind.
-- Closed: specification, reference model, RTL with revision 1, testbench, constraints by mode with `scan_en` and capture timed in shift, the flow from RTL to GDS with a fixed outline, port buffers, scan chains, gated and spread spare cells, the scheduled clock trees balanced in shift, the lane data delay, wire estimates fitted to the extraction, hold repair with a margin at both corners in both modes, the post-route ECO stage, the metal-only stage with every untouched wire and the trunks' spacing held, the hand-off views with a standalone SDC, a chain table and a chip-level check of the lanes, and the project's own checks. The findings of the release 1.4 review are R41 to R46 in doc/design_review.rst.
-- Open: the spares take 11,213.0 um2, 16.4% more than release 1.2's, where the aim was about the same area. A second planning, with flop groups on checkerboards of their own, came to 10,189.7 um2 in a clean build of 2c3b08a but stopped in the post-route ECO on a clock-pin slew of 0.173 ns at typical, since far spare readout clock gates shared a register's clock net. With one spare gate a leaf it stopped on 0.182 ns. The base's files were returned to the release's (runs/spare_cells.rst). `signoff/pending` lists the area as its one row, an own target that sign-off does not judge.
+- Release 2.1 is the frozen base from commit 7677a79 on. `eco/base_manifest.sha256` holds the sha256 sums of its Makefile, design JSON, RTL, flow scripts, settings and constraints, and `BASE_SHA256` in eco/eco.mk holds its `10_final.odb`'s. A later metal-only change adds its stages and checks beside the base's and edits none of them, and a change to a build stage goes into the next all-layer release. Release 2.1's stages to the clock tree read release 2.0's files and wrote the same databases.
+- Earlier releases stay buildable from their own commits. At bed3d77 the stages rebuilt release 2.0's `10_final.odb` and `final.gds` byte for byte (runs/antenna_macros.rst). `make signoff` at commit ef809a2 rebuilds release 1.2's base byte for byte and release 1.4's metal-only revision on it. Release 1.3 is the flow of commit 6d5c09f.
+- A metal-only change on the base is a folder under eco/changes. The scratch change `discard_flag` holds a sticky discard flag in one spare flop behind its re-tied clock gate. It is a trial on release 2.0's base, not a release, and has not been run on release 2.1's (runs/metal_discard_flag.rst). On release 2.0's base `make signoff-eco CHANGE=discard_flag SIGNOFF_FLAGS=--record` ended in SIGNOFF PASS gridiron_zse_discard_flag (29 passed) and SIGNOFF TARGETS PASSED, with 12 nets rerouted, all touched, no clock net among them and no new clock sink. The stage takes among near spares one that keeps every logic cell within reach of another of its kind.
+- Closed: specification, reference model, RTL with revision 1, testbench, constraints by mode with `scan_en` and capture timed in shift, the flow from RTL to GDS with a fixed outline, port buffers, scan chains, gated and spread spare cells, the scheduled clock trees balanced in shift, the lane data delay, wire estimates fitted to the extraction, hold repair with a margin at both corners in both modes, the post-route ECO stage, the metal-only stage with every untouched wire and the trunks' spacing held, the hand-off views with a standalone SDC, a chain table and a chip-level check of the lanes, antenna diodes beside the macros' pins with a check of the GDS that sees inside the SRAMs, and the project's own checks. The findings of the release 1.4 review are R41 to R46 in doc/design_review.rst, and R47 is the antennas at the macros.
+- Open: the spares take 11,213.0 um2, 16.4% more than release 1.2's, where the aim was about the same area. A second planning, with flop groups on checkerboards of their own, came to 10,189.7 um2 in a clean build of 2c3b08a but stopped in the post-route ECO on a clock-pin slew of 0.173 ns at typical, since far spare readout clock gates shared a register's clock net. With one spare gate a leaf it stopped on 0.182 ns. The base's files were returned to the release's (runs/spare_cells.rst). `signoff/pending` lists the area, an own target that sign-off does not judge.
 - Open: a used spare register is clocked one clock-gate delay after its leaf, and a flop group that the global-route fix-up adds stands in a cluster of its own without spare gates (doc/integration.rst, Spare cells).
-- Open: setup at slow is +0.457 ns, against release 1.4's +0.555 ns. The worst path launches 0.42 ns later than it captures and runs through an sg13g2_buf_1 that drives 230 fF (runs/release_2_0.rst).
-- Open: four spare readout clock gates load one clock net about 600 um from its driver, and the latest `clk_line` pins at slow are spare clock gates (runs/release_2_0.rst). The clock-tree check now reads the spare clock gates' arrivals, which it missed at the release build (commit 5696007).
-- Open: the metal-only stage keeps new wires away from clock nets only. The scratch change's new routes couple onto untouched nets of a bank's `space_drops` path, and the worst func setup at slow falls from +0.457 to +0.331 ns, still met (runs/metal_discard_flag.rst).
+- Open, a limit of sign-off: its antenna check runs `check_antennas` on the routed database, which sees no wire or gate inside the SRAMs. It passed release 2.0, whose GDS holds three nets into SRAM address pins at ratios of 269, 223 and 201 against 200. `signoff/pending` lists it as a `tool:` row, and our own `make check-antenna-gds` stands in for it, the kit's antenna deck changed at run time to count each driver and diode only from the metal that joins it. It passes release 2.1 and fails release 2.0 (runs/antenna_macros.rst).
+- Open: `ID` still reads 0x5A5E_0101, so it does not tell release 2.1 from release 2.0. The RTL is release 2.0's.
+- Open: four spare readout clock gates load one clock net about 600 um from its driver, since release 2.1's clock tree is release 2.0's (runs/release_2_0.rst). At slow the latest `clk_line` spare clock gate arrives at 2.467 ns, as late as the latest register (runs/handoff_figures.rst).
+- Open: the metal-only stage keeps new wires away from clock nets only. The scratch change's new routes couple onto untouched nets of a bank's `space_drops` path, and on release 2.0's base the worst func setup at slow fell from +0.457 to +0.331 ns, still met (runs/metal_discard_flag.rst).
 - Two surviving mutants are listed in runs/mutants.rst as weaknesses of the bench.
 
 ## Required tools
@@ -52,11 +54,11 @@ Release 2.0 is the block's first all-layer revision. It carries revision 1 in th
 
 ## Tests
 
-`make signoff` checks the tools and rebuilds every stage of the base from a clean checkout to `10_final.odb`. Then it signs the base off with `signoff/gridiron_zse.toml`, the whole `signoff run` and the project's own checks: floorplan and spare cells, skew schedule and clock tree at slow and fast on sign-off's parasitics, hold buffers, the scan shift and four-state simulations of the final netlist, TopMetal2 spacing, and the hand-off views with `make check-views`. It fails unless the verdict is SIGNOFF PASS and every own check passes, and names what failed. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+`make signoff` checks the tools and rebuilds every stage of the base from a clean checkout to `10_final.odb`. Then it signs the base off with `signoff/gridiron_zse.toml`, the whole `signoff run` and the project's own checks: floorplan and spare cells, skew schedule and clock tree at slow and fast on sign-off's parasitics, hold buffers, the scan shift and four-state simulations of the final netlist, TopMetal2 spacing, the diodes at the macros (`make check-macro-diodes`), antennas in the GDS with the SRAMs' own wires and gates (`make check-antenna-gds`, about 18 minutes), and the hand-off views with `make check-views`. It fails unless the verdict is SIGNOFF PASS and every own check passes, and names what failed. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
 A metal-only change on the base is a folder under eco/changes, signed off on its own with `make signoff-eco CHANGE=NAME` (doc/integration.rst, Metal-only changes). Before the stage, `make metal-base` stops on a base whose sha256 or whose scripts, settings, constraints and sources are not the release's. The stage fails on a rerouted net that the patch did not touch, a rerouted clock net that it does not name, a new wire closer to a trunk than its non-default rule allows, and a clock net whose extracted capacitance or coupling moves by more than 1 fF.
 
-The test command is `bash .ci/run`. It runs the reference model's unit tests, then `make ci-signoff`, which is `signoff run signoff/gridiron_zse.toml --only lock,design,bench,coverage,mutants`, beside `make -j3 flow-place early`, the flow through placement and scan stitching with the floorplan and scan check and `signoff run --early` on the stitched database, where make runs the timing report, the floorplan check and the early run side by side. `make ci` runs the same steps one after another. On an idle machine `bash .ci/run` took 6 min 42 s at commit a2668ee and 6 min 37 s at fe079a8, against 7 min 59 s at 0aa5cd1 before the checks ran side by side. At 34b7552 it took 5 min 7 s on a later, faster host with the same stages (runs/release_2_0.rst), so it meets the six minutes aimed at only on such a host. Synthesis (75 s there), placement (115 s) and the early run (84 s) take most of it, and their stages are release 2.0's, which stay as they are until the next all-layer release.
+The test command is `bash .ci/run`. It runs the reference model's unit tests, then `make ci-signoff`, which is `signoff run signoff/gridiron_zse.toml --only lock,design,bench,coverage,mutants`, beside `make -j3 flow-place early`, the flow through placement and scan stitching with the floorplan and scan check and `signoff run --early` on the stitched database, where make runs the timing report, the floorplan check and the early run side by side. `make ci` runs the same steps one after another. On an idle machine `bash .ci/run` took 6 min 42 s at commit a2668ee and 6 min 37 s at fe079a8, against 7 min 59 s at 0aa5cd1 before the checks ran side by side. At 34b7552 it took 5 min 7 s on a later, faster host with the same stages (runs/release_2_0.rst), so it meets the six minutes aimed at only on such a host. Synthesis (75 s there), placement (115 s) and the early run (84 s) take most of it. Release 2.1 left their stages as release 2.0 had them, and CI also runs `make test-antenna-gds`, the GDS antenna check's four small cases.
 
 ## Layout of the repository
 
