@@ -9,17 +9,21 @@ Gridiron-ZSE interface, and the sizes and the clock plan in the Gridiron-ZSE
 plan.
 
 The block is signed off. Its sign-off run ends in SIGNOFF PASS, and every
-own check passes. ``signoff/pending`` holds one row, the spare area, an own
-target that sign-off does not judge. Every measured figure
-below names the run record that holds it. From release 2.0 the released
-block is the base build itself, with revision 1 in the RTL. The figures of
-``runs/handoff_figures.rst`` come from the release run ``release_2_0``
-(``runs/release_2_0.rst``), the clean build of commit 4997671, signed off by
-``make signoff SIGNOFF_FLAGS=--record``. They are those of its final
-database ``build/flow/10_final.odb`` and GDS ``build/flow/final.gds``, and
-cover its sign-off run with ``signoff/gridiron_zse.toml``, its own checks and
-its views in ``build/views/``. The figures are replaced together when the
-block is rebuilt.
+own check passes. ``signoff/pending`` holds two rows. One is the spare area,
+an own target that sign-off does not judge. The other is a ``tool:`` row for
+antennas on the nets into the macros. Sign-off's antenna check reads the
+routed database, which holds no wire or gate inside the SRAMs, so it cannot
+judge those nets. ``make check-antenna-gds`` stands in for it on the GDS.
+Every measured figure below names the run record that holds it. From release
+2.0 the released block is the base build itself, with revision 1 in the RTL.
+The figures of ``runs/handoff_figures.rst`` come from the release run
+``release_2_1`` (``runs/release_2_1.rst``), the clean build of commit
+7677a79, signed off by ``make signoff SIGNOFF_FLAGS=--record``. They are
+those of its final database ``build/flow/10_final.odb`` and GDS
+``build/flow/final.gds``, and cover its sign-off run with
+``signoff/gridiron_zse.toml``, its own checks and its views in
+``build/views/``. The figures are replaced together when the block is
+rebuilt.
 
 Views
 =====
@@ -72,8 +76,15 @@ are not committed.
 Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 -40 C, the macros' fast view at -55 C). Each view set was checked against
 the final database and the sign-off run in ``runs/handoff_views.rst``. On
-release 2.0 ``make check-views`` passed 48 checks with 0 failures
+release 2.1 ``make check-views`` passed 48 checks with 0 failures
 (``runs/handoff_figures.rst``).
+
+Each input of a macro and each gate that a macro output drives has an
+sg13g2_antennanp on its net within 40 um (Gridiron-ZSE plan, Antennas).
+``make check-antenna-gds`` checks the final GDS with the SRAMs' own layouts
+in it, on a copy of the kit's antenna deck that counts each driver and diode
+only from the metal that joins it (``runs/antenna_macros.rst``). On release
+2.1 it finds no marker (``runs/release_2_1.rst``).
 
 Things to know when reading the timing views:
 
@@ -236,7 +247,7 @@ The grid is set in the POWER GRID section of ``flow/settings.mk``.
   grid over the whole of every TopMetal2 pin.
 
 The IR-drop limit is 3% per rail. Fed over its TopMetal2 pins, the block
-drops 0.078% (0.93 mV) on ``VDD`` and 0.090% (1.07 mV) on ``VSS`` at the
+drops 0.075% (0.90 mV) on ``VDD`` and 0.089% (1.06 mV) on ``VSS`` at the
 workload power below (``runs/handoff_figures.rst``). It uses about 3.0% of
 the budget, which leaves 2.91% of the supply to the chip grid, the package and
 the feed points of the straps.
@@ -251,11 +262,11 @@ Power
    * - figure
      - value
    * - total, the testbench run ``test=workload``, func mode, typical corner
-     - 58.13 mW
+     - 58.12 mW
    * - internal, switching, leakage
-     - 44.50, 13.61, 0.013 mW
+     - 44.49, 13.61, 0.013 mW
    * - clock network
-     - 23.28 mW
+     - 23.27 mW
    * - eight macros
      - 0.36 mW
 
@@ -284,32 +295,32 @@ clock pins, on the routed block with the sign-off parasitics
    * - ``clk_line``
      - the chip's clock receiver
      - 7.143 ns
-     - 1.957 to 2.496 ns
-     - 0.811 to 1.048 ns
-     - 2.164, 0.902 ns
+     - 1.932 to 2.467 ns
+     - 0.804 to 1.041 ns
+     - 2.151, 0.895 ns
    * - ``clk_ro``
      - the readout clock pad
      - 10 ns
-     - 1.888 to 2.314 ns
-     - 0.800 to 0.987 ns
-     - 2.065, 0.846 ns
+     - 1.884 to 2.267 ns
+     - 0.799 to 0.907 ns
+     - 2.067, 0.848 ns
    * - ``pclk``
      - the APB master
      - 40 ns
-     - 0.694 to 0.739 ns
-     - 0.272 to 0.297 ns
-     - 0.706, 0.282 ns
+     - 0.656 to 0.701 ns
+     - 0.259 to 0.284 ns
+     - 0.668, 0.269 ns
    * - ``scan_clk``
      - the tester, shift only
      - 40 ns
-     - at most 2.552 ns
-     - at most 1.068 ns
-     - 2.220, 0.921 ns
+     - at most 2.525 ns
+     - at most 1.062 ns
+     - 2.210, 0.915 ns
 
 The insertion ranges leave out the macro clock pins and the lane registers,
 which the skew schedule places on purpose. The latest ``clk_ro`` register
 pin at each corner is an unscheduled one, so the lane registers arrive no
-later than 2.314 ns at slow and 0.987 ns at fast.
+later than 2.267 ns at slow and 0.907 ns at fast.
 
 End-of-column latches
 ---------------------
@@ -318,9 +329,9 @@ The end-of-column latches sit outside the block and are clocked from
 ``clk_line`` at the block's pin. Their skew to the block's registers is the
 block's insertion delay, which the plan holds to 2.7 ns at most to any
 flip-flop or macro pin. On the routed block the latest ``clk_line``
-register is at 2.496 ns at slow and 1.048 ns at fast. The 279 top-edge
+register is at 2.467 ns at slow and 1.041 ns at fast. The 279 top-edge
 registers that meet the ``eoc_*``, ``frame_sync`` and ``row_*`` pins are
-within 0.101 ns of the clock's mean arrival at slow (limit 0.5 ns) and
+within 0.104 ns of the clock's mean arrival at slow (limit 0.5 ns) and
 0.047 ns at fast, and the port budgets count from that mean
 (``runs/handoff_figures.rst``).
 
@@ -345,15 +356,15 @@ plan, Lane offset).
      - within 100 ps
    * - ``A_CLK``, bank 0
      - -0.90
-     - -0.907
+     - -0.885
      - -0.41
-     - -0.374
+     - -0.367
      - both
    * - ``A_CLK``, bank 1
      - -0.90
-     - -0.935
+     - -0.932
      - -0.41
-     - -0.387
+     - -0.384
      - both
    * - ``A_CLK``, bank 2
      - -0.90
@@ -363,48 +374,48 @@ plan, Lane offset).
      - both
    * - ``A_CLK``, bank 3
      - -0.90
-     - -0.956
+     - -0.969
      - -0.41
-     - -0.391
+     - -0.398
      - both
    * - ``B_CLK``, bank 0
      - -0.90
-     - -0.940
+     - -0.935
      - -0.41
-     - -0.393
+     - -0.391
      - both
    * - ``B_CLK``, bank 1
      - -0.90
-     - -0.845 to -0.842
+     - -0.835 to -0.834
      - -0.41
-     - -0.357 to -0.356
+     - -0.353
      - both
    * - ``B_CLK``, bank 2
      - -0.90
-     - -0.940
+     - -0.937
      - -0.41
-     - -0.393
+     - -0.392
      - both
    * - ``B_CLK``, bank 3
      - -0.90
-     - -0.844
+     - -0.835 to -0.828
      - -0.41
-     - -0.355
+     - -0.351 to -0.349
      - both
    * - the four ``lane_d`` registers
      - +0.70
-     - +0.695
+     - +0.701 to +0.702
      - +0.30
-     - +0.300 to +0.301
+     - +0.302
      - both
    * - each scanner's working register, spread
      - 0.10
-     - 0.015
+     - 0.016
      - 0.10
-     - 0.012
+     - 0.010
      - both
 
-Figures are in ns. Both macros of a bank agree within 3 ps.
+Figures are in ns. Both macros of a bank agree within 7 ps.
 
 Port budgets
 ============
@@ -485,48 +496,48 @@ the clock's edge at its pin, clock-to-output at the loads above.
    * - ``eoc_*``
      - clk_line
      - setup, hold
-     - -0.943, 1.563
-     - -0.417, 0.679
+     - -0.908, 1.524
+     - -0.403, 0.661
    * - ``frame_sync``
      - clk_line
      - setup, hold
-     - -1.353, 1.511
-     - -0.627, 0.680
+     - -1.329, 1.488
+     - -0.614, 0.668
    * - APB inputs
      - pclk
      - setup, hold
-     - 3.086, 0.243
-     - 1.199, 0.088
+     - 3.131, 0.206
+     - 1.213, 0.076
    * - ``scan_in``, shift
      - scan_clk
      - setup, hold
-     - -0.795, 1.376
-     - -0.400, 0.603
+     - -0.631, 1.328
+     - -0.359, 0.622
    * - ``row_*``
      - clk_line
      - clock-to-output
-     - 4.298
-     - 1.665
+     - 4.120
+     - 1.604
    * - APB outputs
      - pclk
      - clock-to-output
-     - 1.804
-     - 0.683
+     - 1.788
+     - 0.677
    * - ``lane_d``
      - clk_ro
      - clock-to-output
-     - 3.365
-     - 1.419
+     - 3.372
+     - 1.421
    * - ``lane_clk``
      - clk_ro
      - delay
-     - 1.335
-     - 0.576
+     - 1.332
+     - 0.575
    * - ``scan_out``, shift
      - scan_clk
      - clock-to-output
-     - 3.725
-     - 1.525
+     - 3.737
+     - 1.527
 
 Resets
 ======
@@ -597,8 +608,8 @@ over the core (Gridiron-ZSE plan, Spare cells). Every logic cell has an
 unused spare inverter, nand2, nor2, mux2 and buffer within 200 um and an
 unused spare flop of each of its clock domains within 300 um, in Manhattan
 distance between cell centres. The floorplan check measures both on every
-database that it reads (``spare_reach``). On release 2.0's final database it
-gives the figures below over 37,649 logic cells, with no spare used
+database that it reads (``spare_reach``). On release 2.1's final database it
+gives the figures below over 37,719 logic cells, with no spare used
 (``runs/handoff_figures.rst``).
 
 .. list-table::
@@ -625,17 +636,17 @@ gives the figures below over 37,649 logic cells, with no spare used
      - 192.7
    * - flop, line domain
      - 300
-     - 266.3
+     - 261.4
    * - flop, readout domain
      - 300
-     - 288.4
+     - 295.9
    * - flop, APB domain
      - 300
      - 271.0
 
 The spares stand in 79 clusters. There are 78 of each gate kind and 58 flop
 groups (39 line, 16 readout, 3 APB), 673 cells in all with their clock gates
-and tie cells, 11,213.0 um2 or 1.20% of the 934,971 um2 of logic cells.
+and tie cells, 11,213.0 um2 or 1.18% of the 949,724 um2 of logic cells.
 
 * A cluster is named ``tile<n>``. Its gates are
   ``spare_tile<n>_<kind>_0`` (inverter, nand2, nor2, mux2, buffer), its flop
@@ -676,7 +687,7 @@ A metal-only change cannot:
 
 The table below lists every cluster with its gates and flop groups. It is
 generated from the database by ``make spare-table``
-(``scripts/spare_table.tcl``), here from release 2.0's final database
+(``scripts/spare_table.tcl``), here from release 2.1's final database
 ``10_final.odb``. The lower left corner is the cluster's lowest and leftmost
 cell corner, in um. The global-route stage adds a cluster for the logic cells
 that its repairs leave out of reach, numbered after the placed ones. A
@@ -723,9 +734,9 @@ Metal-only changes
 
 A metal-only change is made on the final database of the last all-layer
 release, whose sources, flow and constraints stay as that release built
-them. That base is release 2.0's ``build/flow/10_final.odb``, the clean
-build of commit 4997671, with sha256
-a5be51d493a1ffcbb18fe4f08ffaf4bdd3526786f82dd5d5f20f41beb95b8f24
+them. That base is release 2.1's ``build/flow/10_final.odb``, the clean
+build of commit 7677a79, with sha256
+1bb3e33cd0530d42ed2fcbf4cbc9d8396a292e3d879ac3298d150bfd131a0733
 (``runs/handoff_figures.rst``). ``make signoff`` rebuilds and signs off the
 base alone. A change is a folder ``eco/changes/NAME`` that holds its patches
 to the sources (``*.patch``, applied in the order of their names), its
@@ -739,16 +750,16 @@ builds under build/eco/NAME.
 * ``make metal-synth`` synthesises the patched RTL for sign-off's
   equivalence.
 * ``make metal`` first runs ``make metal-base``. It stops unless
-  ``10_final.odb`` has the release's sha256 (``BASE_SHA256`` in
-  eco/eco.mk, release 2.0's a5be51d4...) and unless the base's Makefile, design JSON, RTL, flow
-  scripts, settings and constraints equal the release's list of sha256 sums
-  ``eco/base_manifest.sha256``, which ``make base-manifest`` writes at the
-  release. The stage then applies the patch, routes the touched nets with
-  every other wire held, and writes ``11_metal.odb``, ``11_metal.def``, the
-  used-spare list ``11_metal_spares.tsv``, ``reports/11_metal.rpt`` and the
-  goal file ``11_metal_goals.toml``. It then checks the new wires' spacing
-  to the trunks and clock nets and compares the clock nets' parasitics
-  with the base's.
+  ``10_final.odb`` has the release's sha256 (``BASE_SHA256`` in eco/eco.mk,
+  release 2.1's 1bb3e33c...) and unless the base's Makefile, design JSON,
+  RTL, flow scripts, settings and constraints equal the release's list of
+  sha256 sums ``eco/base_manifest.sha256``, which ``make base-manifest``
+  writes at the release. The stage then applies the patch, routes the
+  touched nets with every other wire held, and writes ``11_metal.odb``,
+  ``11_metal.def``, the used-spare list ``11_metal_spares.tsv``,
+  ``reports/11_metal.rpt`` and the goal file ``11_metal_goals.toml``. It
+  then checks the new wires' spacing to the trunks and clock nets and
+  compares the clock nets' parasitics with the base's.
 * ``make signoff-eco`` signs the changed block off with the change's
   configuration. Its ``[frozen]`` table starts from the base's
   ``10_final.odb``, and it includes the stage's goal file, which holds
@@ -774,8 +785,9 @@ The patch maps flops and gates onto spares and moves pins.
   patch's nets, and inputs that the patch leaves out stay tied.
 * A spare whose wired pin has no room for a Via1 landing at Metal2's
   spacing from other nets' shapes is passed over and listed in
-  ``reports/11_metal.rpt``. On release 2.0's base three line spare flops
-  are such (``runs/metal_discard_flag.rst``).
+  ``reports/11_metal.rpt``. The trial of the scratch change
+  ``discard_flag`` on release 2.0's base found three line spare flops such
+  (``runs/metal_discard_flag.rst``).
 * Among the candidates within their kind's reach of a gate's or flop's
   cells, the stage takes the one that leaves the fewest logic cells beyond
   reach of another unused spare of that kind, by the floorplan check's own
@@ -820,14 +832,15 @@ A chip team makes a change in this way.
    reads the base's hand-off netlist, built by ``make views``.
 4. Run ``make signoff-eco CHANGE=NAME``.
 
-On release 2.0 no spare is used, so every spare in the cluster table is
-free for a change. Every logic cell has a spare of each gate kind within
-192.7 um and a flop group of its domain within 288.4 um (Spare cells). The
-stage takes a spare within its kind's reach of the mean place of a gate's
-cells, so a gate whose cells lie close together stands within about 200 um
-of them. The line flop groups leave little over: the scratch change
-``discard_flag``, which takes one of them, leaves the worst line flop reach
-at 298.1 um against 300 (runs/metal_discard_flag.rst).
+On release 2.1 no spare is used, so every spare in the cluster table is free
+for a change. Every logic cell has a spare of each gate kind within 192.7 um
+and a flop group of its domain within 295.9 um, a readout group at the worst
+(Spare cells). The stage takes a spare within its kind's reach of the mean
+place of a gate's cells, so a gate whose cells lie close together stands
+within about 200 um of them. The scratch change ``discard_flag`` was
+measured on release 2.0's base and has not been rerun on release 2.1's.
+There it took one line flop group and left the worst line flop reach at
+298.1 um against 300 (``runs/metal_discard_flag.rst``).
 
 Open items at the pins
 ======================
@@ -837,8 +850,8 @@ Output setup and hold pass in both modes at every corner, the ``clk_line``
 and ``scan_clk`` port registers are within their skew limits, and every
 switching port meets a buffer.
 
-* ``lane_d`` output hold at fast is +0.166 ns in flat sign-off and
-  +0.121 ns in a wrapper timed on the fast view alone
+* ``lane_d`` output hold at fast is +0.168 ns in flat sign-off and
+  +0.123 ns in a wrapper timed on the fast view alone
   (``runs/handoff_figures.rst``). The wrapper cannot credit the clock path
   that ``lane_d`` and ``lane_clk`` share inside the block
   (``runs/lane_offset.rst``). ``make check-views`` repeats that wrapper on
