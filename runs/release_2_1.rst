@@ -159,3 +159,14 @@ Against release 2.0
 * The worst readout spare flop reach rose from 288.4 to 295.9 um, within
   300. Some spare clusters lie a few um from where release 2.0 had them
   (doc/spare_clusters.rst).
+
+CI
+--
+
+``bash .ci/run`` under ``env -i PATH=$PATH HOME=<empty folder>`` on a clean
+clone of d542033 passed in 584 s on an idle host, with synthesis 163 s,
+placement 204 s and stitching 43 s by their runtime lines. Its stages to
+placement are release 2.0's, and the same stages took 113 to 115 s for
+synthesis in this session's release builds, against 75 s at 34b7552, so the
+host is slower. ``make test-antenna-gds`` gave its four expected verdicts
+in it.

@@ -58,7 +58,7 @@ Release 2.1 is the block's current all-layer revision. It carries revision 1 in 
 
 A metal-only change on the base is a folder under eco/changes, signed off on its own with `make signoff-eco CHANGE=NAME` (doc/integration.rst, Metal-only changes). Before the stage, `make metal-base` stops on a base whose sha256 or whose scripts, settings, constraints and sources are not the release's. The stage fails on a rerouted net that the patch did not touch, a rerouted clock net that it does not name, a new wire closer to a trunk than its non-default rule allows, and a clock net whose extracted capacitance or coupling moves by more than 1 fF.
 
-The test command is `bash .ci/run`. It runs the reference model's unit tests, then `make ci-signoff`, which is `signoff run signoff/gridiron_zse.toml --only lock,design,bench,coverage,mutants`, beside `make -j3 flow-place early`, the flow through placement and scan stitching with the floorplan and scan check and `signoff run --early` on the stitched database, where make runs the timing report, the floorplan check and the early run side by side. `make ci` runs the same steps one after another. On an idle machine `bash .ci/run` took 6 min 42 s at commit a2668ee and 6 min 37 s at fe079a8, against 7 min 59 s at 0aa5cd1 before the checks ran side by side. At 34b7552 it took 5 min 7 s on a later, faster host with the same stages (runs/release_2_0.rst), so it meets the six minutes aimed at only on such a host. Synthesis (75 s there), placement (115 s) and the early run (84 s) take most of it. Release 2.1 left their stages as release 2.0 had them, and CI also runs `make test-antenna-gds`, the GDS antenna check's four small cases.
+The test command is `bash .ci/run`. It runs the reference model's unit tests, then `make ci-signoff`, which is `signoff run signoff/gridiron_zse.toml --only lock,design,bench,coverage,mutants`, beside `make -j3 flow-place early`, the flow through placement and scan stitching with the floorplan and scan check and `signoff run --early` on the stitched database, where make runs the timing report, the floorplan check and the early run side by side. `make ci` runs the same steps one after another. On an idle machine `bash .ci/run` took 6 min 42 s at commit a2668ee and 6 min 37 s at fe079a8, against 7 min 59 s at 0aa5cd1 before the checks ran side by side. At 34b7552 it took 5 min 7 s on a later, faster host with the same stages (runs/release_2_0.rst), so it meets the six minutes aimed at only on such a host. At d542033, with the antenna cases added, it took 9 min 44 s on an idle host where synthesis took 163 s and placement 204 s (runs/release_2_1.rst). Synthesis (75 s there), placement (115 s) and the early run (84 s) take most of it. Release 2.1 left their stages as release 2.0 had them, and CI also runs `make test-antenna-gds`, the GDS antenna check's four small cases.
 
 ## Layout of the repository
 
