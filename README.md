@@ -4,7 +4,7 @@ Gridiron-ZSE is the zero-suppression engine of a binary-readout vertex-detector 
 
 ![Placed cells by unit, with the macros, the notch and the pins, drawn from the final database by `make layout-png`](doc/layout.png)
 
-Release 2.1 is the block's current all-layer revision. It carries revision 1 in the RTL, in which `CONTROL` resets with `run` clear and `ID` reads 0x5A5E_0101, a delay cell on each `lane_d` data path, hold repaired with a margin, and gated spare flops and spare gates spread over the core so that a metal-only change can reach and clock them. Against release 2.0 it adds an antenna diode beside each macro input and each gate that a macro output drives. Release 2.0's GDS broke the antenna ratio on three nets into SRAM address pins, which neither the flow's antenna check nor sign-off's could see (runs/antenna_macros.rst). Release 2.1 is the flow of commit 7677a79, built from a clean checkout with nothing set but `PATH`, `PDK_ROOT`, `FLOW_HOME` and an empty `HOME` (runs/release_2_1.rst). `make signoff` built it and ended in SIGNOFF PASS with every own check passing, the GDS antenna check and `make check-views` included, and `signoff run --release` passed. Every figure below comes from that build.
+Release 2.1 is the block's current all-layer revision. It carries revision 1 in the RTL, in which `CONTROL` resets with `run` clear and `ID` reads 0x5A5E_0101, a delay cell on each `lane_d` data path, hold repaired with a margin, and gated spare flops and spare gates spread over the core so that a metal-only change can reach and clock them. Against release 2.0 it adds an antenna diode beside each macro input and each gate that a macro output drives, so that the nets into and out of the SRAMs keep the antenna ratio with the SRAMs' own wires and gates counted (runs/antenna_macros.rst). Release 2.1 is the flow of commit 7677a79, built from a clean checkout with nothing set but `PATH`, `PDK_ROOT`, `FLOW_HOME` and an empty `HOME` (runs/release_2_1.rst). `make signoff` built it and ended in SIGNOFF PASS with every own check passing, the GDS antenna check and `make check-views` included, and `signoff run --release` passed. Every figure below comes from that build.
 
 | target | limit | measured | run |
 |---|---|---|---|
