@@ -164,7 +164,7 @@ Ports
 
 The RTL has one parameter, ``SCAN_COLS`` (columns per segment scanner, 32 to
 64 accepted), set to 32, which gives eight scanners per bank. The RTL in
-``rtl/`` builds release 2.0, all-layer revision 1 (see "Revisions").
+``rtl/`` builds release 2.2, all-layer revision 3 (see "Revisions").
 
 Port timing
 -----------
@@ -557,7 +557,7 @@ Register map
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0x5A5E_0101``
+     - ``0x5A5E_0301``
      - [31:16] ``0x5A5E``, [15:8] all-layer revision, [7:0] metal revision
        plus 1, answered on the ``pclk`` side
    * - ``0x004``
@@ -654,7 +654,7 @@ Revisions
 release apart. [15:8] counts the all-layer revisions, which may change every
 mask, and [7:0] is the metal revision on those layers plus 1, which a
 metal-only change of the base's spare cells and wires raises. A later
-metal-only change on release 2.0 reads ``0x5A5E_0102``.
+metal-only change on release 2.2 reads ``0x5A5E_0302``.
 
 .. list-table::
    :header-rows: 1
@@ -676,12 +676,21 @@ metal-only change on release 2.0 reads ``0x5A5E_0102``.
      - all-layer 1, metal 0
      - ``0x5A5E_0101``
      - ``0x0000_00F2``, ``run`` clear
+   * - 2.1
+     - all-layer 2, metal 0
+     - ``0x5A5E_0101``
+     - ``0x0000_00F2``, ``run`` clear
+   * - 2.2
+     - all-layer 3, metal 0
+     - ``0x5A5E_0301``
+     - ``0x0000_00F2``, ``run`` clear
 
-The register map above is that of release 2.0. Releases 1.2 and 1.4 have
-the same map and differ from it only in these two values. With ``run`` set
-after reset, release 1.2 could start a frame from ``frame_sync`` before
-software had written the mask and settings. Since release 1.4 a frame starts
-only once software sets ``run``.
+The register map above is that of release 2.2. Releases 1.2 to 2.1 have
+the same map and differ from it only in these two values. Release 2.1 reads
+release 2.0's ``ID``, so software cannot tell the two apart by it. With
+``run`` set after reset, release 1.2 could start a frame from ``frame_sync``
+before software had written the mask and settings. Since release 1.4 a frame
+starts only once software sets ``run``.
 
 Counters
 --------

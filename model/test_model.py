@@ -271,7 +271,7 @@ def row_columns(scan):
 class RegistersTest(unittest.TestCase):
 
     def assert_reset_values(self, regs):
-        self.assertEqual(regs.read(m.REG_ID), 0x5A5E_0101)
+        self.assertEqual(regs.read(m.REG_ID), 0x5A5E_0301)
         self.assertEqual(regs.read(m.REG_CONTROL), 0x0000_00F2)
         self.assertEqual(regs.read(m.REG_LATENCY), 24)
         self.assertFalse(regs.run)

@@ -35,8 +35,8 @@ BANK_STRAY_BEATS = 0x08
 BANK_SCANNER_OVERFLOWS = 0x0C
 BANK_ROW_OVERFLOWS = 0x10
 REG_MASK_BASE = 0x400
-# Release 2.0: all-layer revision 1, metal revision 0
-ALL_LAYER_REVISION = 1
+# Release 2.2: all-layer revision 3, metal revision 0
+ALL_LAYER_REVISION = 3
 METAL_REVISION = 0
 ID_VALUE = (0x5A5E << 16) | (ALL_LAYER_REVISION << 8) | (METAL_REVISION + 1)
 CONTROL_RESET = 0x0000_00F2

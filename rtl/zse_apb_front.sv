@@ -24,7 +24,7 @@ module zse_apb_front (
   input  logic        response_error
 );
 
-  localparam logic [31:0] ID_VALUE     = 32'h5A5E_0101;
+  localparam logic [31:0] ID_VALUE     = 32'h5A5E_0301;
   localparam logic [5:0]  TIMEOUT_LAST = 6'd62;   // error in the 65th cycle of the access phase
 
   logic       ack_synced;

@@ -14,6 +14,9 @@ module gridiron_zse_tb;
 
   localparam logic [31:0] IDLE_WORD = 32'hFFFF_FFFE;
 
+  // Every ID read must give the released layers' ID, whatever the case expects
+  localparam logic [31:0] RELEASED_ID = 32'h5A5E_0301;
+
   localparam int OP_END                = 8'h00;
   localparam int OP_WAIT_LINE          = 8'h01;
   localparam int OP_WAIT_NS            = 8'h02;
@@ -273,6 +276,7 @@ module gridiron_zse_tb;
   // RESULT
   int    errors = 0;
   int    checks = 0;
+  int    id_reads = 0;
   string first_error;
 
   function automatic void fail(input string message);
@@ -1047,6 +1051,14 @@ module gridiron_zse_tb;
     if (error) begin
       return;
     end
+    if (address[11:2] == 10'd0) begin
+      id_reads++;
+      if (data !== RELEASED_ID) begin
+        fail($sformatf("%s returned %08h, the released ID is %08h", what, data, RELEASED_ID));
+      end else begin
+        pass_check();
+      end
+    end
     case (mode)
       0: begin
         if ((data & mask) < first || (data & mask) > second) begin
@@ -1374,6 +1386,9 @@ module gridiron_zse_tb;
       if (remaining > 0) begin
         fail($sformatf("%0d expected frames never left the lanes", remaining));
       end
+    end
+    if (id_reads == 0) begin
+      fail("ID was never read");
     end
     if (drain_frames > 0) begin
       $display("FIGURE drain_ns %0d", int'(drain_max_ns));
