@@ -15,10 +15,11 @@ antennas on the nets into the macros. Sign-off's antenna check reads the
 routed database, which holds no wire or gate inside the SRAMs, so it cannot
 judge those nets. ``make check-antenna-gds`` stands in for it on the GDS.
 Every measured figure below names the run record that holds it. From release
-2.0 the released block is the base build itself, with revision 1 in the RTL.
-The figures of ``runs/handoff_figures.rst`` come from the release run
-``release_2_1`` (``runs/release_2_1.rst``), the clean build of commit
-7677a79, signed off by ``make signoff SIGNOFF_FLAGS=--record``. They are
+2.0 the released block is the base build itself. Release 2.2 is all-layer
+revision 3, and its ``ID`` reads ``0x5A5E_0301`` (Gridiron-ZSE interface,
+Revisions). The figures of ``runs/handoff_figures.rst`` come from the release
+run ``release_2_2`` (``runs/release_2_2.rst``), the clean build of commit
+ebfb00e, signed off by ``make signoff SIGNOFF_FLAGS=--record``. They are
 those of its final database ``build/flow/10_final.odb`` and GDS
 ``build/flow/final.gds``, and cover its sign-off run with
 ``signoff/gridiron_zse.toml``, its own checks and its views in
@@ -76,7 +77,7 @@ are not committed.
 Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 -40 C, the macros' fast view at -55 C). Each view set was checked against
 the final database and the sign-off run in ``runs/handoff_views.rst``. On
-release 2.1 ``make check-views`` passed 48 checks with 0 failures
+release 2.2 ``make check-views`` passed 48 checks with 0 failures
 (``runs/handoff_figures.rst``).
 
 Each input of a macro and each gate that a macro output drives has an
@@ -84,7 +85,7 @@ sg13g2_antennanp on its net within 40 um (Gridiron-ZSE plan, Antennas).
 ``make check-antenna-gds`` checks the final GDS with the SRAMs' own layouts
 in it, on a copy of the kit's antenna deck that counts each driver and diode
 only from the metal that joins it (``runs/antenna_macros.rst``). On release
-2.1 it finds no marker (``runs/release_2_1.rst``).
+2.2 it finds no marker in its 31 rules (``runs/release_2_2.rst``).
 
 Things to know when reading the timing views:
 
@@ -247,8 +248,8 @@ The grid is set in the POWER GRID section of ``flow/settings.mk``.
   grid over the whole of every TopMetal2 pin.
 
 The IR-drop limit is 3% per rail. Fed over its TopMetal2 pins, the block
-drops 0.075% (0.90 mV) on ``VDD`` and 0.089% (1.06 mV) on ``VSS`` at the
-workload power below (``runs/handoff_figures.rst``). It uses about 3.0% of
+drops 0.089% (1.06 mV) on ``VDD`` and 0.094% (1.13 mV) on ``VSS`` at the
+workload power below (``runs/handoff_figures.rst``). It uses about 3.1% of
 the budget, which leaves 2.91% of the supply to the chip grid, the package and
 the feed points of the straps.
 
@@ -262,11 +263,11 @@ Power
    * - figure
      - value
    * - total, the testbench run ``test=workload``, func mode, typical corner
-     - 58.12 mW
+     - 58.04 mW
    * - internal, switching, leakage
-     - 44.49, 13.61, 0.013 mW
+     - 44.32, 13.71, 0.014 mW
    * - clock network
-     - 23.27 mW
+     - 23.10 mW
    * - eight macros
      - 0.36 mW
 
@@ -295,32 +296,33 @@ clock pins, on the routed block with the sign-off parasitics
    * - ``clk_line``
      - the chip's clock receiver
      - 7.143 ns
-     - 1.932 to 2.467 ns
-     - 0.804 to 1.041 ns
-     - 2.151, 0.895 ns
+     - 1.831 to 2.425 ns
+     - 0.767 to 1.018 ns
+     - 2.129, 0.887 ns
    * - ``clk_ro``
      - the readout clock pad
      - 10 ns
-     - 1.884 to 2.267 ns
-     - 0.799 to 0.907 ns
-     - 2.067, 0.848 ns
+     - 1.882 to 2.150 ns
+     - 0.776 to 0.863 ns
+     - 1.992, 0.814 ns
    * - ``pclk``
      - the APB master
      - 40 ns
-     - 0.656 to 0.701 ns
-     - 0.259 to 0.284 ns
-     - 0.668, 0.269 ns
+     - 0.858 to 0.896 ns
+     - 0.335 to 0.355 ns
+     - 0.866, 0.341 ns
    * - ``scan_clk``
      - the tester, shift only
      - 40 ns
-     - at most 2.525 ns
-     - at most 1.062 ns
-     - 2.210, 0.915 ns
+     - at most 2.475 ns
+     - at most 1.033 ns
+     - 2.179, 0.904 ns
 
 The insertion ranges leave out the macro clock pins and the lane registers,
-which the skew schedule places on purpose. The latest ``clk_ro`` register
-pin at each corner is an unscheduled one, so the lane registers arrive no
-later than 2.267 ns at slow and 0.907 ns at fast.
+which the skew schedule places on purpose. At slow the latest ``clk_ro``
+register pin is an unscheduled one, so the lane registers arrive no later
+than 2.150 ns. At fast the latest is a lane register,
+``lanes[0].serializer.lane_d``, at 0.867 ns.
 
 End-of-column latches
 ---------------------
@@ -329,10 +331,10 @@ The end-of-column latches sit outside the block and are clocked from
 ``clk_line`` at the block's pin. Their skew to the block's registers is the
 block's insertion delay, which the plan holds to 2.7 ns at most to any
 flip-flop or macro pin. On the routed block the latest ``clk_line``
-register is at 2.467 ns at slow and 1.041 ns at fast. The 279 top-edge
+register is at 2.425 ns at slow and 1.018 ns at fast. The 279 top-edge
 registers that meet the ``eoc_*``, ``frame_sync`` and ``row_*`` pins are
-within 0.104 ns of the clock's mean arrival at slow (limit 0.5 ns) and
-0.047 ns at fast, and the port budgets count from that mean
+within 0.293 ns of the clock's mean arrival at slow (limit 0.5 ns) and
+0.119 ns at fast, and the port budgets count from that mean
 (``runs/handoff_figures.rst``).
 
 Skew schedule as built
@@ -356,66 +358,66 @@ plan, Lane offset).
      - within 100 ps
    * - ``A_CLK``, bank 0
      - -0.90
-     - -0.885
+     - -0.881 to -0.880
      - -0.41
-     - -0.367
+     - -0.366 to -0.365
      - both
    * - ``A_CLK``, bank 1
      - -0.90
-     - -0.932
+     - -0.907 to -0.906
      - -0.41
-     - -0.384
+     - -0.372
      - both
    * - ``A_CLK``, bank 2
      - -0.90
-     - -0.921
+     - -0.908
      - -0.41
-     - -0.382
+     - -0.375
      - both
    * - ``A_CLK``, bank 3
      - -0.90
-     - -0.969
+     - -0.947
      - -0.41
-     - -0.398
+     - -0.390
      - both
    * - ``B_CLK``, bank 0
      - -0.90
-     - -0.935
+     - -0.922 to -0.921
      - -0.41
-     - -0.391
+     - -0.387
      - both
    * - ``B_CLK``, bank 1
      - -0.90
-     - -0.835 to -0.834
+     - -0.838 to -0.834
      - -0.41
-     - -0.353
+     - -0.361 to -0.359
      - both
    * - ``B_CLK``, bank 2
      - -0.90
-     - -0.937
+     - -0.924
      - -0.41
-     - -0.392
+     - -0.389
      - both
    * - ``B_CLK``, bank 3
      - -0.90
-     - -0.835 to -0.828
+     - -0.830 to -0.829
      - -0.41
-     - -0.351 to -0.349
+     - -0.356
      - both
    * - the four ``lane_d`` registers
      - +0.70
-     - +0.701 to +0.702
+     - +0.742 to +0.743
      - +0.30
-     - +0.302
+     - +0.310
      - both
    * - each scanner's working register, spread
      - 0.10
-     - 0.016
+     - 0.015
      - 0.10
-     - 0.010
+     - 0.011
      - both
 
-Figures are in ns. Both macros of a bank agree within 7 ps.
+Figures are in ns. Both macros of a bank agree within 4 ps.
 
 Port budgets
 ============
@@ -496,48 +498,48 @@ the clock's edge at its pin, clock-to-output at the loads above.
    * - ``eoc_*``
      - clk_line
      - setup, hold
-     - -0.908, 1.524
-     - -0.403, 0.661
+     - -0.777, 1.537
+     - -0.354, 0.658
    * - ``frame_sync``
      - clk_line
      - setup, hold
-     - -1.329, 1.488
-     - -0.614, 0.668
+     - -1.299, 1.441
+     - -0.600, 0.649
    * - APB inputs
      - pclk
      - setup, hold
-     - 3.131, 0.206
-     - 1.213, 0.076
+     - 3.673, 0.369
+     - 1.428, 0.135
    * - ``scan_in``, shift
      - scan_clk
      - setup, hold
-     - -0.631, 1.328
-     - -0.359, 0.622
+     - -0.587, 1.439
+     - -0.321, 0.642
    * - ``row_*``
      - clk_line
      - clock-to-output
-     - 4.120
-     - 1.604
+     - 3.691
+     - 1.461
    * - APB outputs
      - pclk
      - clock-to-output
-     - 1.788
-     - 0.677
+     - 1.831
+     - 0.703
    * - ``lane_d``
      - clk_ro
      - clock-to-output
-     - 3.372
-     - 1.421
+     - 3.656
+     - 1.500
    * - ``lane_clk``
      - clk_ro
      - delay
-     - 1.332
-     - 0.575
+     - 1.324
+     - 0.572
    * - ``scan_out``, shift
      - scan_clk
      - clock-to-output
-     - 3.737
-     - 1.527
+     - 3.719
+     - 1.499
 
 Resets
 ======
@@ -598,7 +600,7 @@ gives their order, and ``make check-views`` holds it to the final database.
    * - 7
      - pclk
      - 92
-     - ends on ``apb_front.pready``
+     - ends on ``apb_front.hold_write_data[22]``
 
 Spare cells
 ===========
@@ -608,8 +610,8 @@ over the core (Gridiron-ZSE plan, Spare cells). Every logic cell has an
 unused spare inverter, nand2, nor2, mux2 and buffer within 200 um and an
 unused spare flop of each of its clock domains within 300 um, in Manhattan
 distance between cell centres. The floorplan check measures both on every
-database that it reads (``spare_reach``). On release 2.1's final database it
-gives the figures below over 37,719 logic cells, with no spare used
+database that it reads (``spare_reach``). On release 2.2's final database it
+gives the figures below over 37,842 logic cells, with no spare used
 (``runs/handoff_figures.rst``).
 
 .. list-table::
@@ -621,32 +623,32 @@ gives the figures below over 37,719 logic cells, with no spare used
      - worst distance, um
    * - inverter
      - 200
-     - 191.1
+     - 189.7
    * - nand2
      - 200
-     - 188.7
+     - 187.3
    * - nor2
      - 200
-     - 188.5
+     - 186.2
    * - mux2
      - 200
-     - 185.9
+     - 188.6
    * - buffer
      - 200
-     - 192.7
+     - 190.8
    * - flop, line domain
      - 300
-     - 261.4
+     - 279.2
    * - flop, readout domain
      - 300
-     - 295.9
+     - 287.8
    * - flop, APB domain
      - 300
      - 271.0
 
-The spares stand in 79 clusters. There are 78 of each gate kind and 58 flop
-groups (39 line, 16 readout, 3 APB), 673 cells in all with their clock gates
-and tie cells, 11,213.0 um2 or 1.18% of the 949,724 um2 of logic cells.
+The spares stand in 77 clusters. There are 77 of each gate kind and 57 flop
+groups (39 line, 15 readout, 3 APB), 662 cells in all with their clock gates
+and tie cells, 11,031.6 um2 or 1.16% of the 952,580 um2 of logic cells.
 
 * A cluster is named ``tile<n>``. Its gates are
   ``spare_tile<n>_<kind>_0`` (inverter, nand2, nor2, mux2, buffer), its flop
@@ -687,12 +689,12 @@ A metal-only change cannot:
 
 The table below lists every cluster with its gates and flop groups. It is
 generated from the database by ``make spare-table``
-(``scripts/spare_table.tcl``), here from release 2.1's final database
+(``scripts/spare_table.tcl``), here from release 2.2's final database
 ``10_final.odb``. The lower left corner is the cluster's lowest and leftmost
 cell corner, in um. The global-route stage adds a cluster for the logic cells
 that its repairs leave out of reach, numbered after the placed ones. A
-cluster added there for a flop group alone holds no gates, as ``tile78``
-does.
+cluster added there for a flop group alone holds no gates. On release 2.2
+that stage added none, so every cluster holds one gate of each kind.
 
 .. include:: spare_clusters.rst
 
@@ -734,9 +736,9 @@ Metal-only changes
 
 A metal-only change is made on the final database of the last all-layer
 release, whose sources, flow and constraints stay as that release built
-them. That base is release 2.1's ``build/flow/10_final.odb``, the clean
-build of commit 7677a79, with sha256
-1bb3e33cd0530d42ed2fcbf4cbc9d8396a292e3d879ac3298d150bfd131a0733
+them. That base is release 2.2's ``build/flow/10_final.odb``, the clean
+build of commit ebfb00e, with sha256
+a479122c3a46bb3cdb04f396bd215d1c363bc46cafa5389450fafbbdd153ce9a
 (``runs/handoff_figures.rst``). ``make signoff`` rebuilds and signs off the
 base alone. A change is a folder ``eco/changes/NAME`` that holds its patches
 to the sources (``*.patch``, applied in the order of their names), its
@@ -751,7 +753,7 @@ builds under build/eco/NAME.
   equivalence.
 * ``make metal`` first runs ``make metal-base``. It stops unless
   ``10_final.odb`` has the release's sha256 (``BASE_SHA256`` in eco/eco.mk,
-  release 2.1's 1bb3e33c...) and unless the base's Makefile, design JSON,
+  release 2.2's a479122c...) and unless the base's Makefile, design JSON,
   RTL, flow scripts, settings and constraints equal the release's list of
   sha256 sums ``eco/base_manifest.sha256``, which ``make base-manifest``
   writes at the release. The stage then applies the patch, routes the
@@ -832,14 +834,18 @@ A chip team makes a change in this way.
    reads the base's hand-off netlist, built by ``make views``.
 4. Run ``make signoff-eco CHANGE=NAME``.
 
-On release 2.1 no spare is used, so every spare in the cluster table is free
-for a change. Every logic cell has a spare of each gate kind within 192.7 um
-and a flop group of its domain within 295.9 um, a readout group at the worst
-(Spare cells). The stage takes a spare within its kind's reach of the mean
-place of a gate's cells, so a gate whose cells lie close together stands
-within about 200 um of them. The scratch change ``discard_flag`` was
-measured on release 2.0's base and has not been rerun on release 2.1's.
-There it took one line flop group and left the worst line flop reach at
+On release 2.2 no spare is used, so every spare in the cluster table is free
+for a change. Every logic cell has a spare of each gate kind and a flop group
+of its domain within the worst distances of Spare cells. Of the flop groups,
+the readout ones come nearest their limit. The stage takes a spare within
+its kind's reach of the mean place of a gate's cells, so a gate whose cells
+lie close together stands within about 200 um of them.
+
+The scratch change ``discard_flag`` was run on release 2.0's base only, at
+commit c6edc66, where ``BASE_SHA256`` and the base's files are release
+2.0's. Its case patch does not apply to release 2.2's cases, which read the
+new ``ID``, and neither ``make signoff`` nor CI runs it. On release 2.0's
+base it took one line flop group and left the worst line flop reach at
 298.1 um against 300 (``runs/metal_discard_flag.rst``).
 
 Open items at the pins
@@ -850,8 +856,8 @@ Output setup and hold pass in both modes at every corner, the ``clk_line``
 and ``scan_clk`` port registers are within their skew limits, and every
 switching port meets a buffer.
 
-* ``lane_d`` output hold at fast is +0.168 ns in flat sign-off and
-  +0.123 ns in a wrapper timed on the fast view alone
+* ``lane_d`` output hold at fast is +0.176 ns in flat sign-off and
+  +0.131 ns in a wrapper timed on the fast view alone
   (``runs/handoff_figures.rst``). The wrapper cannot credit the clock path
   that ``lane_d`` and ``lane_clk`` share inside the block
   (``runs/lane_offset.rst``). ``make check-views`` repeats that wrapper on

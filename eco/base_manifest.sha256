@@ -56,6 +56,6 @@ b309e04f86cbbbf0ab0125925c79d851d9c63db17ec635a74840aacde283b211  rtl/zse_event_
 367be69bf4f3d9d35a500d32379754ad34973a65e9d7739a988fed82bb8c4b7f  rtl/zse_frame_ctrl.sv
 d358a8f491036c51545baf0a33859e64bfb7e853594376ee3b2da0bdf0b07fbc  rtl/zse_bank_mux.sv
 d6df0ff2c86ecf5f037f42088840ac099b28dd67557d988c255545f2378b750a  rtl/zse_serializer.sv
-405d2752bf777a4acff3a7b4089e411fee5d9e599d5fdb0dd6a9f5805f9383c0  rtl/zse_apb_front.sv
+eb83f250334a5e03584c1e7c056a5767a7c422305750cc072cc96746c8b931fa  rtl/zse_apb_front.sv
 7dd32f1d653b15f920f7fa6336efeb06b57943214fd4f13bea657428e51ef06e  rtl/zse_apb_regs.sv
 51dd35751ebd8e634c1a5796d243ddb53b1ab83fd609ac2c6526c55b204b5988  rtl/gridiron_zse.sv

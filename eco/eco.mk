@@ -30,11 +30,11 @@ metal-change:
 # BASE CHECK
 # A base that a tool or script change has moved would take the change onto
 # other base layers than the release's, so it stops the stage. BASE_SHA256 is
-# the sha256 of release 2.1's 10_final.odb, which the release's record gives
-# from its build (runs/release_2_1.rst). The stage names the base's database
+# the sha256 of release 2.2's 10_final.odb, which the release's record gives
+# from its build (runs/release_2_2.rst). The stage names the base's database
 # as an input and not as a prerequisite, since the base's own sign-off
 # remakes its stamps beside it.
-BASE_SHA256 ?= 1bb3e33cd0530d42ed2fcbf4cbc9d8396a292e3d879ac3298d150bfd131a0733
+BASE_SHA256 ?= a479122c3a46bb3cdb04f396bd215d1c363bc46cafa5389450fafbbdd153ce9a
 
 # The base's scripts, settings, constraints and sources as the release built
 # them. A later change adds its own stages and checks beside them and edits

@@ -91,6 +91,15 @@ The gates of the first two nets lie inside the SRAMs, under the pins
 ``B_ADDR[7]`` (net17728) and ``B_ADDR[5]`` (net17736). The third net, at
 201, is also an address net into banks[1]'s second SRAM.
 
+Sign-off's own antenna check, as ``signoff`` 1.6d gives it, still passes
+this rebuild of release 2.0, with the three nets above 200 in its GDS::
+
+  signoff run signoff/gridiron_zse.toml --only antenna --out build/signoff/antenna_retry
+  PASS  antenna      1 of 1 items passed, 70 s
+
+So the ``tool:`` row of ``signoff/pending`` stands, and
+``make check-antenna-gds`` still stands in for it.
+
 Development build
 -----------------
 

@@ -99,6 +99,33 @@ repository, run through ``tb/run_bench.sh``.
      - both fail with ``unexpected row_latch (row_addr 0)`` after the
        ``frame_sync`` that must start nothing
 
+Release 2.2 in the bench
+------------------------
+
+The model gives ``ID`` as ``0x5A5E_0301`` from all-layer revision 3 and
+metal revision 0, and the cases of commit ebfb00e are written from it. The
+bench also holds the released ``ID`` as a constant of its own. Every ``ID``
+read that completes without ``apb_pslverr`` must return it, whatever the
+case expects, and a run that reads no ``ID`` fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - copy run through ``tb/run_bench.sh``
+     - result
+   * - commit ebfb00e's parent, release 2.1's RTL and cases with ``ID``
+       ``0x5A5E_0101``, and ebfb00e's bench
+     - all 12 runs fail with ``read 0x000 returned 5a5e0101, the released ID
+       is 5a5e0301``
+   * - commit ebfb00e, with the three ``ID`` reads taken out of the case
+       ``reset_apb``
+     - ``reset_apb`` fails with ``ID was never read``
+
+On ebfb00e itself all 12 runs pass, and ``signoff run
+signoff/gridiron_zse.toml --only lock,design,bench,coverage,mutants``
+passes with the same two survivors, 8 and 13, as release 2.0's draw.
+
 Branches that no run reached
 ----------------------------
 

@@ -522,3 +522,11 @@ deck's, where they ran. Area is the standard-cell area.
      - 0
      - 0 router, 0 deck, 0 strict antenna markers
      - 960,937 with 11,213 of spares
+   * - release_2_2, clean checkout of ebfb00e
+     - final GDS, full sign-off with the GDS antenna check, views, release run
+     - +0.649
+     - 0
+     - +0.165, +0.055 at fast
+     - 0
+     - 0 router, 0 deck, 0 strict antenna markers
+     - 963,612 with 11,032 of spares

@@ -1,18 +1,18 @@
 name,figure,value
 gridiron_zse,bench_drain_ns,81920
-gridiron_zse,cell_area_um2,960937
+gridiron_zse,cell_area_um2,963612
 gridiron_zse,core_area_um2,3.31939e+06
 gridiron_zse,die_area_um2,3.45451e+06
 gridiron_zse,excepted_endpoints,3497
 gridiron_zse,exceptions,25
-gridiron_zse,hold_slack_ns,0.060024
+gridiron_zse,hold_slack_ns,0.055268
 gridiron_zse,max_delays_ns,171.429
 gridiron_zse,period_ns,7.143
-gridiron_zse,power_mw,58.1179
-gridiron_zse,setup_slack_ns,0.841338
-gridiron_zse,synth_cells,43448
+gridiron_zse,power_mw,58.0416
+gridiron_zse,setup_slack_ns,0.649218
+gridiron_zse,synth_cells,43367
 gridiron_zse,timed_endpoints,45820
-gridiron_zse,wire_length_um,3.06936e+06
+gridiron_zse,wire_length_um,3.10415e+06
 gridiron_zse_discard_flag,bench_drain_ns,81920
 gridiron_zse_discard_flag,cell_area_um2,946184
 gridiron_zse_discard_flag,core_area_um2,3.31939e+06

@@ -6,6 +6,10 @@ second a later planning of fewer spares that did not reach sign-off. The
 rest records the ten clusters of releases 1.1 to 1.4 that release 2.0
 replaces.
 
+The same planning placed 673 spares of 11,213.0 um2 in release 2.1 and 662
+spares of 11,031.6 um2 in 77 clusters in release 2.2, whose placement
+differs (runs/release_2_2.rst).
+
 Release 2.0: spread and gated spares
 ------------------------------------
 
