@@ -174,7 +174,13 @@ Against release 2.1
   same early register sets the port skew in shift, and the port skew in
   func rose from 0.104 to 0.293 ns, from
   ``banks[0].bank.capture.pin_beat[1]`` at 1.835 ns against a mean of
-  2.129 ns. We have not traced why these registers are early.
+  2.129 ns. Each of the two early registers hangs straight on a buffer of
+  the tree's seventh level, ``clkbuf_7_91__f_line_register_root_net`` and
+  ``clkbuf_7_65__f_line_register_root_net``, beside the leaf buffers and a
+  load inverter that it drives, so its clock passes one buffer fewer than
+  a register on a leaf. The latest register sits on
+  ``clkbuf_leaf_435_line_register_root_net``. We have not traced which step
+  of the clock-tree stage put the two registers there.
 * The lane offsets at slow rose from +0.701 to +0.743 ns, within 0.1 ns of
   the plan's +0.700.
 * The spares came to 662 cells of 11,031.6 um2 in 77 clusters, against 673
@@ -211,4 +217,6 @@ CI
 clone of ebfb00e passed in 491 s, beside this build's detailed routing,
 with synthesis 145 s and placement 176 s by their runtime lines. Its
 floorplan check read the same spare reach as the release's placement, and
-``make test-antenna-gds`` gave its four expected verdicts.
+``make test-antenna-gds`` gave its four expected verdicts. On a clean
+clone of 42cbcf3, which adds this record, it passed in 455 s on an idle
+host, with synthesis 118 s and placement 153 s.

@@ -41,7 +41,7 @@ Release 2.2 is the block's current all-layer revision, all-layer revision 3. `ID
 - Open: a used spare register is clocked one clock-gate delay after its leaf, and a flop group that the global-route fix-up adds stands in a cluster of its own without spare gates (doc/integration.rst, Spare cells).
 - Open, a limit of sign-off: its antenna check runs `check_antennas` on the routed database, which sees no wire or gate inside the SRAMs. It passed release 2.0, whose GDS holds three nets into SRAM address pins at ratios of 269, 223 and 201 against 200. `signoff/pending` lists it as a `tool:` row, and our own `make check-antenna-gds` stands in for it, the kit's antenna deck changed at run time to count each driver and diode only from the metal that joins it. It passes release 2.2 and fails release 2.0. `signoff` 1.6d's antenna check, tried again, still passes release 2.0 (runs/antenna_macros.rst).
 - Open: eight spare readout clock gates hang, four each, on the two clock nets that also clock the `read_select_data` registers of banks 0 and 2, the farthest 1,194 um and 831 um in Manhattan distance from the net's driver (runs/release_2_2.rst).
-- Open: `clk_line` skew at slow is 0.594 ns against the limit of 0.6 ns, from `banks[1].bank.segment[1].scanner.overflow` at 1.831 ns to `banks[3].bank.capture.row_address[7]` at 2.425 ns. Release 2.1 had 0.534 ns. We have not traced why the early register is early (runs/release_2_2.rst).
+- Open: `clk_line` skew at slow is 0.594 ns against the limit of 0.6 ns, from `banks[1].bank.segment[1].scanner.overflow` at 1.831 ns to `banks[3].bank.capture.row_address[7]` at 2.425 ns. Release 2.1 had 0.534 ns. The early register hangs straight on a buffer of the tree's seventh level beside its leaf buffers, so its clock passes one buffer fewer than a register on a leaf (runs/release_2_2.rst).
 - Open: the metal-only stage keeps new wires away from clock nets only. The scratch change's new routes couple onto untouched nets of a bank's `space_drops` path, and on release 2.0's base the worst func setup at slow fell from +0.457 to +0.331 ns, still met (runs/metal_discard_flag.rst).
 - Two surviving mutants are listed in runs/mutants.rst as weaknesses of the bench.
 
@@ -58,7 +58,7 @@ Release 2.2 is the block's current all-layer revision, all-layer revision 3. `ID
 
 A metal-only change on the base is a folder under eco/changes, signed off on its own with `make signoff-eco CHANGE=NAME` (doc/integration.rst, Metal-only changes). Before the stage, `make metal-base` stops on a base whose sha256 or whose scripts, settings, constraints and sources are not the release's. The stage fails on a rerouted net that the patch did not touch, a rerouted clock net that it does not name, a new wire closer to a trunk than its non-default rule allows, and a clock net whose extracted capacitance or coupling moves by more than 1 fF.
 
-The test command is `bash .ci/run`. It runs the reference model's unit tests, then `make ci-signoff`, which is `signoff run signoff/gridiron_zse.toml --only lock,design,bench,coverage,mutants`, beside `make -j3 flow-place early`, the flow through placement and scan stitching with the floorplan and scan check and `signoff run --early` on the stitched database, where make runs the timing report, the floorplan check and the early run side by side. `make ci` runs the same steps one after another. On an idle machine `bash .ci/run` took 6 min 42 s at commit a2668ee and 6 min 37 s at fe079a8, against 7 min 59 s at 0aa5cd1 before the checks ran side by side. At 34b7552 it took 5 min 7 s on a later, faster host with the same stages (runs/release_2_0.rst), so it meets the six minutes aimed at only on such a host. At d542033, with the antenna cases added, it took 9 min 44 s on an idle host where synthesis took 163 s and placement 204 s (runs/release_2_1.rst). At ebfb00e it took 8 min 11 s beside the release build's detailed routing, with synthesis 145 s and placement 176 s (runs/release_2_2.rst). Synthesis, placement and the early run take most of it. CI also runs `make test-antenna-gds`, the GDS antenna check's four small cases.
+The test command is `bash .ci/run`. It runs the reference model's unit tests, then `make ci-signoff`, which is `signoff run signoff/gridiron_zse.toml --only lock,design,bench,coverage,mutants`, beside `make -j3 flow-place early`, the flow through placement and scan stitching with the floorplan and scan check and `signoff run --early` on the stitched database, where make runs the timing report, the floorplan check and the early run side by side. `make ci` runs the same steps one after another. On an idle machine `bash .ci/run` took 6 min 42 s at commit a2668ee and 6 min 37 s at fe079a8, against 7 min 59 s at 0aa5cd1 before the checks ran side by side. At 34b7552 it took 5 min 7 s on a later, faster host with the same stages (runs/release_2_0.rst), so it meets the six minutes aimed at only on such a host. At d542033, with the antenna cases added, it took 9 min 44 s on an idle host where synthesis took 163 s and placement 204 s (runs/release_2_1.rst). At ebfb00e it took 8 min 11 s beside the release build's detailed routing, and at 42cbcf3 7 min 35 s on an idle host, with synthesis 118 s and placement 153 s (runs/release_2_2.rst). Synthesis, placement and the early run take most of it. CI also runs `make test-antenna-gds`, the GDS antenna check's four small cases.
 
 ## Layout of the repository
 
