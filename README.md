@@ -36,7 +36,7 @@ Release 2.2 is the block's current all-layer revision, all-layer revision 3. `ID
 - Release 2.2 is the frozen base from commit ebfb00e on. `eco/base_manifest.sha256` holds the sha256 sums of its Makefile, design JSON, RTL, flow scripts, settings and constraints, and `BASE_SHA256` in eco/eco.mk holds its `10_final.odb`'s. A later metal-only change adds its stages and checks beside the base's and edits none of them, and a change to a build stage goes into the next all-layer release. Release 2.2's RTL differs from release 2.1's in the value of `ID` alone, and its flow is release 2.1's.
 - Earlier releases stay buildable from their own commits. Release 2.1 is the flow of commit 7677a79 (runs/release_2_1.rst). At bed3d77 the stages rebuilt release 2.0's `10_final.odb` and `final.gds` byte for byte (runs/antenna_macros.rst). `make signoff` at commit ef809a2 rebuilds release 1.2's base byte for byte and release 1.4's metal-only revision on it. Release 1.3 is the flow of commit 6d5c09f.
 - A metal-only change on the base is a folder under eco/changes. The scratch change `discard_flag` holds a sticky discard flag in one spare flop behind its re-tied clock gate. It is a trial on release 2.0's base, not a release, and runs at commit c6edc66, where `BASE_SHA256` and the base's files are release 2.0's (runs/metal_discard_flag.rst). Its case patch does not apply to release 2.2's cases, which read the new `ID`, and neither `make signoff` nor CI runs it. On release 2.0's base `make signoff-eco CHANGE=discard_flag SIGNOFF_FLAGS=--record` ended in SIGNOFF PASS gridiron_zse_discard_flag (29 passed) and SIGNOFF TARGETS PASSED, with 12 nets rerouted, all touched, no clock net among them and no new clock sink. The stage takes among near spares one that keeps every logic cell within reach of another of its kind.
-- Closed: specification, reference model, RTL with revision 1, testbench, constraints by mode with `scan_en` and capture timed in shift, the flow from RTL to GDS with a fixed outline, port buffers, scan chains, gated and spread spare cells, the scheduled clock trees balanced in shift, the lane data delay, wire estimates fitted to the extraction, hold repair with a margin at both corners in both modes, the post-route ECO stage, the metal-only stage with every untouched wire and the trunks' spacing held, the hand-off views with a standalone SDC, a chain table and a chip-level check of the lanes, antenna diodes beside the macros' pins with a check of the GDS that sees inside the SRAMs, and the project's own checks. The findings of the release 1.4 review are R41 to R46 in doc/design_review.rst, R47 is the antennas at the macros, and R48 is release 2.1's `ID`.
+- Closed: specification, reference model, RTL of release 2.2, testbench, constraints by mode with `scan_en` and capture timed in shift, the flow from RTL to GDS with a fixed outline, port buffers, scan chains, gated and spread spare cells, the scheduled clock trees balanced in shift, the lane data delay, wire estimates fitted to the extraction, hold repair with a margin at both corners in both modes, the post-route ECO stage, the metal-only stage with every untouched wire and the trunks' spacing held, the hand-off views with a standalone SDC, a chain table and a chip-level check of the lanes, antenna diodes beside the macros' pins with a check of the GDS that sees inside the SRAMs, and the project's own checks. The findings of the release 1.4 review are R41 to R46 in doc/design_review.rst, R47 is the antennas at the macros, and R48 is release 2.1's `ID`.
 - Open: the spares take 11,031.6 um2, 14.5% more than release 1.2's, where the aim was about the same area. A second planning, with flop groups on checkerboards of their own, came to 10,189.7 um2 in a clean build of 2c3b08a but stopped in the post-route ECO on a clock-pin slew of 0.173 ns at typical, since far spare readout clock gates shared a register's clock net. With one spare gate a leaf it stopped on 0.182 ns. The base's files were returned to the release's (runs/spare_cells.rst). `signoff/pending` lists the area, an own target that sign-off does not judge.
 - Open: a used spare register is clocked one clock-gate delay after its leaf, and a flop group that the global-route fix-up adds stands in a cluster of its own without spare gates (doc/integration.rst, Spare cells).
 - Open, a limit of sign-off: its antenna check runs `check_antennas` on the routed database, which sees no wire or gate inside the SRAMs. It passed release 2.0, whose GDS holds three nets into SRAM address pins at ratios of 269, 223 and 201 against 200. `signoff/pending` lists it as a `tool:` row, and our own `make check-antenna-gds` stands in for it, the kit's antenna deck changed at run time to count each driver and diode only from the metal that joins it. It passes release 2.2 and fails release 2.0. `signoff` 1.6d's antenna check, tried again, still passes release 2.0 (runs/antenna_macros.rst).
